@@ -266,6 +266,100 @@ proc balance_split_fanout {} {
 }
 
 # ------------------------------------------------------------------------------
+# Registers on trunk nets
+# ------------------------------------------------------------------------------
+# The tree builder can hang a register straight on a trunk net that runs to
+# leaf buffers hundreds of microns away. Run 10 had one such readout-FIFO
+# register at 179 ps of clock slew at the typical corner, against 150 ps, at
+# the end of a 913 um branch. Each register clock pin on a net that also
+# drives tree buffers, more than 60 um from the net's driver, moves to the
+# nearest leaf net of the same tree that has room for one more load. Its
+# clock then arrives with the leaves', one or two stages further down.
+proc balance_tree_root {net_name} {
+    if {[regexp {^clknet_(?:leaf_\d+|\d+_\d+_\d+)_(.+)$} $net_name -> root]} {
+        return $root
+    }
+    return ""
+}
+
+proc balance_stray_sinks {} {
+    # Leaf nets by tree, with their driver's location
+    set leaves {}
+    foreach net [$::balance_block getNets] {
+        if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> root]} {
+            continue
+        }
+        set driver [balance_driver $net]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [$driver getAvgXY] found x y
+        dict lappend leaves $root [list $net $x $y]
+    }
+
+    set moved 0
+    foreach net [$::balance_block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set root [balance_tree_root [$net getName]]
+        if {$root eq "" || ![dict exists $leaves $root]} {
+            continue
+        }
+        set driver [balance_driver $net]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set trunk 0
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^clk(buf|bal|split)_} [$inst getName]]} {
+                set trunk 1
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]
+                      && ![regexp {lgcp} [[$inst getMaster] getName]]} {
+                lappend sinks $iterm
+            }
+        }
+        if {!$trunk} {
+            continue
+        }
+        lassign [$driver getAvgXY] found dx dy
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] found x y
+            if {[ord::dbu_to_microns [expr {abs($x - $dx) + abs($y - $dy)}]] <= 60.0} {
+                continue
+            }
+            set best NULL
+            set best_distance 1e12
+            foreach leaf [dict get $leaves $root] {
+                lassign $leaf leaf_net lx ly
+                if {[balance_load_count $leaf_net] >= $::balance_max_fanout} {
+                    continue
+                }
+                set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+                if {$distance < $best_distance} {
+                    set best $leaf_net
+                    set best_distance $distance
+                }
+            }
+            if {$best eq "NULL"} {
+                continue
+            }
+            puts "Clock balance: [[$iterm getInst] getName] from [$net getName] to [$best getName],\
+                  [format %.0f [ord::dbu_to_microns $best_distance]] um away"
+            $iterm disconnect
+            $iterm connect $best
+            incr moved
+        }
+    }
+    return $moved
+}
+
+# ------------------------------------------------------------------------------
 # Rounds
 # ------------------------------------------------------------------------------
 # Gate and branch moves edit the database directly, so parasitics are
@@ -294,6 +388,9 @@ proc balance_tree {} {
             break
         }
     }
+
+    puts "Clock balance: [balance_stray_sinks] registers on trunk nets moved to leaves"
+    estimate_parasitics -placement
 
     balance_macro_pins
 }

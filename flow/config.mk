@@ -17,7 +17,9 @@ export PLATFORM        = ihp-sg13g2
 KIVU_INTERP_LIB_DIR   ?= $(KIVU_ROOT)/views
 
 export VERILOG_FILES  ?= $(sort $(wildcard $(KIVU_ROOT)/rtl/*.sv))
-export SDC_FILE       ?= $(KIVU_ROOT)/constraints/func.sdc
+# Place and route read the functional constraints through flow.sdc, which adds
+# a slew margin for repair; sign-off reads func.sdc and shift.sdc themselves.
+export SDC_FILE       ?= $(KIVU_ROOT)/constraints/flow.sdc
 
 export ADDITIONAL_LEFS = $(KIVU_SRAM_DIR)/lef/$(KIVU_SRAM).lef \
                          $(KIVU_ROOT)/views/tdc_interp.lef
@@ -116,7 +118,11 @@ export CTS_BUF_DISTANCE     = 100
 # tree is built, so the SDC is read again before timing repair in POST_CTS_TCL,
 # which also balances gated branches and macro clock pins (clock_balance.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1
-export KIVU_SDC               = $(KIVU_ROOT)/constraints/func.sdc
+export KIVU_SDC               = $(KIVU_ROOT)/constraints/flow.sdc
+# Shift-mode hold is repaired after the functional repair in POST_CTS_TCL and
+# POST_GLOBAL_ROUTE_TCL, with these constraints loaded in turn.
+export KIVU_SHIFT_SDC         = $(KIVU_ROOT)/constraints/shift.sdc
+export KIVU_SHIFT_HOLD_MARGIN = 0.15
 export POST_CTS_TCL           = $(KIVU_FLOW_DIR)/post_cts.tcl
 
 # ==============================================================================
@@ -124,6 +130,10 @@ export POST_CTS_TCL           = $(KIVU_FLOW_DIR)/post_cts.tcl
 # ==============================================================================
 export SETUP_SLACK_MARGIN = 0.10
 export HOLD_SLACK_MARGIN  = 0.10
+# Capacitance repair keeps 15% below each pin's limit: sign-off's extraction
+# read up to 10% more than the flow's on the nets of run 10, whose 4 pins
+# over the limit passed the flow's own check.
+export CAP_MARGIN         = 15
 
 # ==============================================================================
 # Routing

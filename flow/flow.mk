@@ -35,11 +35,12 @@ views/tdc_interp.lef: flow/tdc_interp_lef.tcl
 # ==============================================================================
 # Stages
 # ==============================================================================
-# The SDC sources its helpers from its own folder, and the flow reads a copy of
-# it in the results folder, so the helpers are copied there first.
+# The SDC sources its helpers and the functional constraints from its own
+# folder, and the flow reads a copy of it in the results folder, so they are
+# copied there first.
 flow-synth: views/tdc_interp.lef
 	mkdir -p $(FLOW_RESULTS)
-	$(if $(wildcard constraints/*.tcl),cp $(wildcard constraints/*.tcl) $(FLOW_RESULTS)/)
+	cp constraints/common.tcl constraints/func.sdc $(FLOW_RESULTS)/
 	$(ORFS) synth
 
 flow-cells: flow-synth

@@ -36,6 +36,13 @@ balance_macro_pins
 repair_timing_helper -hold
 
 detailed_placement
+estimate_parasitics -placement
+
+# Shift-mode hold, then the functional constraints again
+source [file join $::env(KIVU_FLOW_DIR) shift_hold.tcl]
+kivu_shift_hold -placement
+
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
