@@ -9,22 +9,46 @@
 # synchronizer first stages fed by Gray pointers from the core side, which the
 # functional constraints leave without hold (asynchronous clocks).
 #
-# The shift constraints are read over the functional ones (create_clock
-# redefines core_clk, case analysis sets test_mode to 1), scan_en is freed as
-# in shift, hold alone is repaired, and the functional constraints are read
-# again. Functional exceptions that stay loaded name ro_clk and spi_sck, which
+# OpenROAD holds one set of constraints, so the modes are swapped in place:
+# the port delays of the mode that is loaded are removed, the other mode's
+# file is read over the rest (create_clock redefines core_clk, case analysis
+# turns test_mode over), and hold alone is repaired. Functional exceptions
+# that stay loaded during the shift repair name ro_clk and spi_sck, which
 # clock no register while test_mode is 1.
+
+proc kivu_clear_port_delays {} {
+    foreach clock [all_clocks] {
+        unset_input_delay  -clock $clock [all_inputs]
+        unset_output_delay -clock $clock [all_outputs]
+    }
+}
+
 proc kivu_shift_hold {parasitics} {
+    kivu_clear_port_delays
     read_sdc $::env(KIVU_SHIFT_SDC)
     unset_case_analysis [get_ports scan_en]
+
+    # Sign-off counts port budgets from the clock tree's mean arrival, which
+    # the flow's reading of the same delays (from the ideal edge) lacks: in
+    # run 10 shift-mode hold from core_rst_n met by 2.39 ns at sign-off, and
+    # the flow read it as a 0.43 ns miss. Port paths are therefore left out
+    # of this repair only; this exception is removed again below and is in
+    # no constraint file.
+    set_false_path -hold -from [all_inputs]
+    set_false_path -hold -to [all_outputs]
+
     estimate_parasitics $parasitics
     puts "Shift mode before hold repair:"
     report_worst_slack -min
+    report_worst_slack -max
     repair_timing -hold -hold_margin $::env(KIVU_SHIFT_HOLD_MARGIN) -verbose
     puts "Shift mode after hold repair:"
     report_worst_slack -min
     report_worst_slack -max
 
+    unset_path_exceptions -hold -from [all_inputs]
+    unset_path_exceptions -hold -to [all_outputs]
+    kivu_clear_port_delays
     read_sdc $::env(KIVU_SDC)
     unset_case_analysis [get_ports scan_en]
     estimate_parasitics $parasitics
