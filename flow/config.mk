@@ -134,6 +134,10 @@ export HOLD_SLACK_MARGIN  = 0.10
 # read up to 10% more than the flow's on the nets of run 10, whose 4 pins
 # over the limit passed the flow's own check.
 export CAP_MARGIN         = 15
+# Slew repair keeps 20% below each limit, the SDC's 1.0 ns and the macro
+# pins' own 0.6 ns: a readout-FIFO data pin read 0.714 ns at sign-off in run
+# 10 where the flow saw it inside its limit.
+export SLEW_MARGIN        = 20
 
 # ==============================================================================
 # Routing
