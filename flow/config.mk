@@ -162,3 +162,16 @@ export PRE_DETAIL_ROUTE_TCL = $(KIVU_FLOW_DIR)/decap_insert.tcl
 # Decap cells placed after routing break M1.b beside the wires, so the filler
 # pass uses plain fill cells only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Timing ECO on the routed database (eco.tcl), in the density-fill stage,
+# which only copies 5_route.odb since the flow's own fill is off. The final
+# stage drops FILL_CELLS, so the ECO has its own copy.
+export POST_DENSITY_FILL_TCL = $(KIVU_FLOW_DIR)/eco.tcl
+export KIVU_ECO_FILL_CELLS   = $(FILL_CELLS)
+export KIVU_ECO_SETUP_MARGIN = 0.05
+export KIVU_ECO_HOLD_MARGIN  = 0.05
+# The kit's OpenRCX rules, which sign-off's extraction reads (its parasitics
+# log names them), rather than the platform's, which read 10% less
+# capacitance (240 against 267 fF) on the window-search net that missed
+# setup in run 10
+export KIVU_ECO_RCX_RULES    = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

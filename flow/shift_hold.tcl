@@ -23,7 +23,18 @@ proc kivu_clear_port_delays {} {
     }
 }
 
-proc kivu_shift_hold {parasitics} {
+# parasitics: an estimate_parasitics option, or "" where extracted
+# parasitics are loaded and stay.
+proc kivu_estimate {parasitics} {
+    if {$parasitics ne ""} {
+        estimate_parasitics $parasitics
+    }
+}
+
+proc kivu_shift_hold {parasitics {margin ""}} {
+    if {$margin eq ""} {
+        set margin $::env(KIVU_SHIFT_HOLD_MARGIN)
+    }
     kivu_clear_port_delays
     read_sdc $::env(KIVU_SHIFT_SDC)
     unset_case_analysis [get_ports scan_en]
@@ -37,11 +48,11 @@ proc kivu_shift_hold {parasitics} {
     set_false_path -hold -from [all_inputs]
     set_false_path -hold -to [all_outputs]
 
-    estimate_parasitics $parasitics
+    kivu_estimate $parasitics
     puts "Shift mode before hold repair:"
     report_worst_slack -min
     report_worst_slack -max
-    repair_timing -hold -hold_margin $::env(KIVU_SHIFT_HOLD_MARGIN) -verbose
+    repair_timing -hold -hold_margin $margin -verbose
     puts "Shift mode after hold repair:"
     report_worst_slack -min
     report_worst_slack -max
@@ -51,7 +62,7 @@ proc kivu_shift_hold {parasitics} {
     kivu_clear_port_delays
     read_sdc $::env(KIVU_SDC)
     unset_case_analysis [get_ports scan_en]
-    estimate_parasitics $parasitics
+    kivu_estimate $parasitics
     puts "Functional mode after shift hold repair:"
     report_worst_slack -max
     report_worst_slack -min

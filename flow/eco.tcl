@@ -1,0 +1,156 @@
+# ------------------------------------------------------------------------------
+# eco.tcl : timing ECO on the routed database, on extracted parasitics
+# ------------------------------------------------------------------------------
+
+# Sourced as POST_DENSITY_FILL_TCL, inside a procedure, so shared names
+# carry '::'. The flow's density fill is off, so the
+# stage has loaded 5_route.odb and copied it to 6_1_fill.odb; this script
+# repairs the loaded design and writes 6_1_fill.odb again, which the final
+# report and the merged layout then read. 5_route.odb stays as routed.
+#
+# Repair before routing works on estimated parasitics; this round works on
+# the routed wires, extracted with the kit's OpenRCX rules, so that the last
+# misses that only extraction shows are repaired where they are:
+#   1. design repair (slew, capacitance, fanout) with the flow's margins,
+#   2. functional setup and hold,
+#   3. shift-mode hold (shift_hold.tcl),
+#   4. the new and resized cells legalized, the design routed again from a
+#      fresh global route, antennas repaired, fill cells put back.
+# Buffer removal and pin swaps are left out, so that the log's count of
+# changed nets and cells, from connections and positions before and after,
+# is the whole change.
+
+source [file join $::env(KIVU_FLOW_DIR) shift_hold.tcl]
+
+set ::clock_tree_built 1
+read_sdc $::env(KIVU_SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The final stage has no routing layers set, and drops FILL_CELLS
+source $::env(FASTROUTE_TCL)
+
+set ::eco_block [ord::get_db_block]
+set ::eco_spef  [file join $::env(RESULTS_DIR) eco_extracted.spef]
+
+proc eco_extract {} {
+    if {![info exists ::eco_corner_defined]} {
+        define_process_corner -ext_model_index 0 X
+        set ::eco_corner_defined 1
+    }
+    extract_parasitics -ext_model_file $::env(KIVU_ECO_RCX_RULES)
+    write_spef $::eco_spef
+    read_spef $::eco_spef
+}
+
+# Connections of every signal net, and the master and place of every cell
+proc eco_snapshot {} {
+    set nets {}
+    foreach net [$::eco_block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    set cells {}
+    foreach inst [$::eco_block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return [list $nets $cells]
+}
+
+proc eco_report {label} {
+    puts "ECO $label:"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# ------------------------------------------------------------------------------
+# Repair on the routed wires
+# ------------------------------------------------------------------------------
+eco_extract
+eco_report "extracted, before repair"
+lassign [eco_snapshot] eco_nets_before eco_cells_before
+
+remove_fillers
+
+repair_design_helper
+repair_timing -setup -setup_margin $::env(KIVU_ECO_SETUP_MARGIN) -sequence "sizeup,buffer" \
+    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $::env(KIVU_ECO_HOLD_MARGIN) -verbose
+kivu_shift_hold "" $::env(KIVU_ECO_HOLD_MARGIN)
+eco_report "after repair, before legalizing"
+
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Changed cells and nets
+# ------------------------------------------------------------------------------
+lassign [eco_snapshot] eco_nets_after eco_cells_after
+set ::eco_touched 0
+dict for {name pins} $eco_nets_after {
+    if {![dict exists $eco_nets_before $name] || [dict get $eco_nets_before $name] ne $pins} {
+        incr ::eco_touched
+    }
+}
+set ::eco_changed_cells 0
+dict for {name cell} $eco_cells_after {
+    if {![dict exists $eco_cells_before $name] || [dict get $eco_cells_before $name] ne $cell} {
+        incr ::eco_changed_cells
+    }
+}
+puts "ECO: $::eco_changed_cells cells new, resized or moved, $::eco_touched nets with new connections"
+
+# Detailed routing of only the changed nets stopped on wires that it had
+# itself drawn to off-track macro and pad pins (DRT-1010, non-orthogonal
+# wire, on nets that this round did not touch), as a trial on the run-10
+# database showed. Every signal wire is therefore removed and the design is
+# routed again from a fresh global route, as the flow's routing stages do.
+set ::eco_unrouted 0
+foreach net [$::eco_block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr ::eco_unrouted
+    }
+}
+puts "ECO: $::eco_unrouted signal wires removed"
+
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -congestion_iterations 30
+repair_antennas -iterations 5
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Routing, antennas and fill
+# ------------------------------------------------------------------------------
+set eco_route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend eco_route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$eco_route_args
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$eco_route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(KIVU_ECO_FILL_CELLS)
+check_placement
+global_connect
+
+eco_extract
+eco_report "routed and extracted"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
