@@ -8,12 +8,25 @@ import time
 
 import klayout.db as db
 
-# Fill shapes sit on each layer's filler datatype (22). Tiles follow the
-# kit's filler rules: at most 5 um wide, 1.0 um from other shapes of the
-# layer, and Activ fill 1.1 um from every cell, macro and pad outline.
+# Fill shapes sit on each layer's filler datatype (22), within the kit's
+# filler rules: metal tiles 2 to 5 um wide, 0.6 um apart and from other
+# metal; Activ tiles 1.1 um from every cell, macro and pad outline; GatPoly
+# stripes 1.0 um wide and 0.8 um apart, across Activ tiles with 0.25 um of
+# end cap, and 1.1 um from drawn Activ, GatPoly, Cont, implants and wells.
+#
+# The signed-off layout of run 10 was filled with one 4 um metal pass and
+# separate GatPoly tiles. Its DRC (signoff drc) still read 13 density
+# markers: Metal2 to Metal4 under 25% in 800 um windows over the logic (down
+# to 11.7% beside the interpolator block), and GatPoly at 8.4% of the die
+# against 15%. Metal now gets a second pass of 2 um tiles into the gaps of
+# the logic area that the 4 um pass leaves, and every Activ tile carries two
+# GatPoly stripes. The first pass keeps 1 um spaces, so open areas stay at
+# 64% metal, under the 75% window maximum.
 FILL_DATATYPE = 22
 EDGE_CLEARANCE = 45.0
+WINDOW = 800.0
 
+# name: (layer, tile width, tile height, space, clearance to metal)
 LAYERS = {
     "Metal1": (8, 4.0, 4.0, 1.0, 1.0),
     "Metal2": (10, 4.0, 4.0, 1.0, 1.0),
@@ -23,8 +36,17 @@ LAYERS = {
     "TopMetal1": (126, 5.0, 10.0, 3.0, 3.0),
     "TopMetal2": (134, 5.0, 10.0, 3.0, 3.0),
 }
-ACTIV = (1, 3.6, 3.8, 1.0, 1.1)
+# Second metal pass (Metal1 to Metal5): width, height, space, clearance
+SMALL_METAL = (2.0, 2.0, 0.6, 0.6)
+# Activ tiles, spaced 1.35 um in y so that the stripes' end caps keep 0.85 um
+ACTIV = (1, 3.6, 3.8, 1.0, 1.35, 1.1)
+# GatPoly stripes across each Activ tile: x offsets in the tile, width, cap
+STRIPES = ((0.4, 2.2), 1.0, 0.25)
+# Separate GatPoly tiles where Activ fill does not reach
 GATPOLY = (5, 5.0, 1.4, 1.1, 1.1)
+# Drawn layers that GatPoly fill keeps 1.1 um from: Activ, GatPoly, Cont,
+# pSD, nSD, SalBlock, NWell
+POLY_KEEPOUT = (1, 5, 6, 14, 7, 28, 31)
 
 start = time.time()
 layout = db.Layout()
@@ -37,11 +59,15 @@ def um(value):
     return int(round(value / dbu))
 
 
-def layer_region(number, datatype=0):
+def layer_region(number, datatype=0, skip=()):
+    """Flat shapes of a layer, without those inside the cells in skip."""
     index = layout.find_layer(number, datatype)
     if index is None:
         return db.Region()
-    return db.Region(top.begin_shapes_rec(index))
+    shapes = top.begin_shapes_rec(index)
+    if skip:
+        shapes.unselect_cells(list(skip))
+    return db.Region(shapes)
 
 
 # ------------------------------------------------------------------------------
@@ -62,58 +88,135 @@ inside = db.Region(die.enlarged(-um(EDGE_CLEARANCE), -um(EDGE_CLEARANCE)))
 # ------------------------------------------------------------------------------
 # Outlines
 # ------------------------------------------------------------------------------
+# Fill never enters a macro outline, so the macros' own shapes (the SRAM
+# arrays hold most of the layout's shapes) are left out of the keep-outs.
 outlines = db.Region()
 macros = db.Region()
+macro_cells = set()
 for instance in top.each_inst():
     box = instance.bbox()
     outlines.insert(box)
     name = instance.cell.name
     if name.startswith("RM_IHPSG13") or name == "tdc_interp":
         macros.insert(box)
+        macro_cells.add(instance.cell.cell_index())
 outlines.merge()
 macros.merge()
 
 
-def fill_layer(name, number, width, height, space, clearance, blocked):
-    region = inside - blocked
-    region = region - layer_region(number).sized(um(clearance))
-    region = region - layer_region(number, 2).sized(um(clearance))
-    region.merge()
-    area = region.bbox()
-    step_x = um(width + space)
-    step_y = um(height + space)
-    grid = db.Region()
-    y = area.bottom - area.bottom % step_y
-    while y < area.top:
-        x = area.left - area.left % step_x
-        while x < area.right:
-            grid.insert(db.Box(x, y, x + um(width), y + um(height)))
-            x += step_x
-        y += step_y
-    tiles = grid.inside(region)
-    top.shapes(layout.layer(number, FILL_DATATYPE)).insert(tiles)
-    print(f"Fill {name}: {tiles.count()} tiles, {time.time() - start:.0f} s")
+# Tiles are instances of one small fill cell per kind, placed by KLayout's
+# fill_region, which packs whole footprints (tile plus half a space on each
+# side) into the free region.
+def fill_cell(name, shapes):
+    cell = layout.create_cell(f"kivu_fill_{name}")
+    for number, box in shapes:
+        cell.shapes(layout.layer(number, FILL_DATATYPE)).insert(box)
+    return cell
+
+
+def place_fill(name, cell, width, height, space_x, space_y, region):
+    half_x = um(space_x) // 2
+    half_y = um(space_y) // 2
+    footprint = db.Box(-half_x, -half_y, um(width) + half_x, um(height) + half_y)
+    region = region.sized(half_x, half_y)
+    before = count_fill(cell)
+    top.fill_region(region, cell.cell_index(), footprint, None)
+    print(f"Fill {name}: {count_fill(cell) - before} tiles, {time.time() - start:.0f} s")
+
+
+def count_fill(cell):
+    total = 0
+    for instance in top.each_inst():
+        if instance.cell_index == cell.cell_index():
+            total += instance.na * instance.nb if instance.is_regular_array() else 1
+    return total
+
+
+def keepout(number, clearance):
+    region = layer_region(number, 0, macro_cells) + layer_region(number, 2, macro_cells)
+    return region.sized(um(clearance))
+
+
+def fill_shapes(number):
+    """Fill placed so far on a layer, flat."""
+    index = layout.find_layer(number, FILL_DATATYPE)
+    if index is None:
+        return db.Region()
+    return db.Region(top.begin_shapes_rec(index))
 
 
 # ------------------------------------------------------------------------------
 # Metal fill
 # ------------------------------------------------------------------------------
 for name, (number, width, height, space, clearance) in LAYERS.items():
-    fill_layer(name, number, width, height, space, clearance, macros.sized(um(clearance)))
+    cell = fill_cell(name, [(number, db.Box(0, 0, um(width), um(height)))])
+    free = inside - macros.sized(um(clearance)) - keepout(number, clearance)
+    place_fill(name, cell, width, height, space, space, free)
+    if not name.startswith("Metal"):
+        continue
+    small_width, small_height, small_space, small_clearance = SMALL_METAL
+    small = fill_cell(f"{name}_small", [(number, db.Box(0, 0, um(small_width), um(small_height)))])
+    free = inside - macros.sized(um(small_clearance)) - keepout(number, small_clearance) \
+        - fill_shapes(number).sized(um(small_space))
+    place_fill(f"{name} (small)", small, small_width, small_height, small_space, small_space, free)
 
 # ------------------------------------------------------------------------------
 # Activ and GatPoly fill
 # ------------------------------------------------------------------------------
-# Only outside every instance, where no well, diffusion or gate is drawn
-front_end = outlines.sized(um(1.5)) + layer_region(1).sized(um(1.5)) \
-    + layer_region(31).sized(um(1.5)) + layer_region(5).sized(um(1.5))
-number, width, height, space, clearance = ACTIV
-fill_layer("Activ", number, width, height, space, clearance, front_end)
+# Activ tiles go only outside every instance, where no well, diffusion or
+# gate is drawn, and each carries two GatPoly stripes with their end caps.
+# Both clear the drawn front-end layers by the larger of their rules. Every
+# front-end shape lies inside an instance outline except the seal ring's,
+# which sit in the top cell itself, so only those are read shape by shape.
+front_end = outlines.sized(um(1.5))
+for layer_number in POLY_KEEPOUT:
+    index = layout.find_layer(layer_number, 0)
+    if index is not None:
+        front_end += db.Region(top.shapes(index)).sized(um(1.5))
+number, width, height, space_x, space_y, clearance = ACTIV
+offsets, stripe_width, cap = STRIPES
+shapes = [(number, db.Box(0, 0, um(width), um(height)))]
+for offset in offsets:
+    shapes.append((5, db.Box(um(offset), -um(cap), um(offset + stripe_width), um(height + cap))))
+activ = fill_cell("Activ", shapes)
+place_fill("Activ with GatPoly stripes", activ, width, height, space_x, space_y, inside - front_end)
 
-activ_fill = layer_region(1, FILL_DATATYPE)
+# Separate GatPoly tiles where Activ tiles do not fit
 number, width, height, space, clearance = GATPOLY
-fill_layer("GatPoly", number, width, height, space, clearance,
-           front_end + activ_fill.sized(um(1.1)))
+poly = fill_cell("GatPoly", [(number, db.Box(0, 0, um(width), um(height)))])
+free = inside - front_end - fill_shapes(1).sized(um(1.1)) - fill_shapes(5).sized(um(space))
+place_fill("GatPoly", poly, width, height, space, space, free)
 
 layout.write(output)
 print(f"Finished {output} in {time.time() - start:.0f} s")
+
+# ------------------------------------------------------------------------------
+# Density report
+# ------------------------------------------------------------------------------
+# Drawn and fill shapes of each layer over the die, and the emptiest 800 um
+# window on the kit's 400 um step, so that the log shows what the fill gave.
+# It reads every macro's shapes, so it runs only when asked (-rd report=1).
+def density(number):
+    region = layer_region(number) + layer_region(number, FILL_DATATYPE)
+    region.merge()
+    total = region.area() / die.area()
+    worst = (1.0, None)
+    step = um(WINDOW / 2)
+    for y in range(die.bottom, die.top - um(WINDOW) + 1, step):
+        for x in range(die.left, die.right - um(WINDOW) + 1, step):
+            window = db.Box(x, y, x + um(WINDOW), y + um(WINDOW))
+            ratio = (region & db.Region(window)).area() / window.area()
+            if ratio < worst[0]:
+                worst = (ratio, (x * dbu, y * dbu))
+    return total, worst
+
+
+report_layers = [("Activ", 1), ("GatPoly", 5), ("Metal1", 8), ("Metal2", 10),
+                 ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]
+if globals().get("report", "0") != "1":
+    report_layers = []
+for name, number in report_layers:
+    total, (ratio, corner) = density(number)
+    print(f"Density {name}: {100 * total:.1f}% of the die, emptiest window "
+          f"{100 * ratio:.1f}% at {corner}")
+print(f"Report done in {time.time() - start:.0f} s")

@@ -39,15 +39,10 @@ proc kivu_shift_hold {parasitics {margin ""}} {
     read_sdc $::env(KIVU_SHIFT_SDC)
     unset_case_analysis [get_ports scan_en]
 
-    # Sign-off counts port budgets from the clock tree's mean arrival, which
-    # the flow's reading of the same delays (from the ideal edge) lacks: in
-    # run 10 shift-mode hold from core_rst_n met by 2.39 ns at sign-off, and
-    # the flow read it as a 0.43 ns miss. Port paths are therefore left out
-    # of this repair only; this exception is removed again below and is in
-    # no constraint file.
-    set_false_path -hold -from [all_inputs]
-    set_false_path -hold -to [all_outputs]
-
+    # Port paths stay in: with test_mode at 1, ro_ready reaches ro_valid in
+    # the readout domain one tree deeper than the core clock's own branch,
+    # and sign-off (counting from the clock pad, as this SDC does) read its
+    # shift hold at -0.28 ns on run 11, whose repair had left ports out.
     kivu_estimate $parasitics
     puts "Shift mode before hold repair:"
     report_worst_slack -min
@@ -57,8 +52,6 @@ proc kivu_shift_hold {parasitics {margin ""}} {
     report_worst_slack -min
     report_worst_slack -max
 
-    unset_path_exceptions -hold -from [all_inputs]
-    unset_path_exceptions -hold -to [all_outputs]
     kivu_clear_port_delays
     read_sdc $::env(KIVU_SDC)
     unset_case_analysis [get_ports scan_en]
