@@ -24,4 +24,7 @@ Run  Record                     Stage         WNS, ns  TNS    Hold, ns Overflow 
 09   09_final.rst               final         -0.78    -4.43  +0.00    0        0     --     1,755,450
 10   10_first_signoff.rst       sign-off      -1.49    -30.46 -0.87    0        918   --     1,755,450
                                 (full)                         (shift)
+11   11_repair_margins.rst      final,        +0.20    0      -0.28    0        --    --     1,781,109
+                                sign-off                       (shift,
+                                timing                         ports)
 ==== ========================== ============= ======== ====== ======== ======== ===== ====== ===========
