@@ -22,7 +22,7 @@ OPENROAD_BATCH = openroad -no_init -threads $(FLOW_CORES) -exit
 
 .PHONY: flow-lef flow-synth flow-cells flow-floorplan flow-global-place flow-place \
         flow-cts flow-global-route flow-route flow-congestion flow-final flow-check \
-        flow-image flow-clean
+        flow-image flow-final-image flow-clean
 
 # ==============================================================================
 # Views
@@ -116,6 +116,12 @@ flow-image: flow-place
 	    | $(OPENROAD_BATCH)
 	$(PYTHON_EXE) flow/layout_image.py $(FLOW_WORK)/kivu_tdc_placed.def \
 	    $(FLOW_WORK)/kivu_tdc_placed.png $(IMAGE_LEFS)
+
+# The picture in the README: the merged layout with seal ring and fill, with
+# the fill and lower metals hidden (flow/final_image.py)
+flow-final-image:
+	$(PYTHON_EXE) flow/final_image.py $(FLOW_RESULTS)/6_final.gds doc/kivu_tdc_layout.png \
+	    $(KIT_KLAYOUT)/tech/sg13g2.lyp
 
 flow-clean:
 	$(ORFS) clean_all
