@@ -9,19 +9,22 @@ import time
 import klayout.db as db
 
 # Fill shapes sit on each layer's filler datatype (22), within the kit's
-# filler rules: metal tiles 2 to 5 um wide, 0.6 um apart and from other
-# metal; Activ tiles 1.1 um from every cell, macro and pad outline; GatPoly
-# stripes 1.0 um wide and 0.8 um apart, across Activ tiles with 0.25 um of
-# end cap, and 1.1 um from drawn Activ, GatPoly, Cont, implants and wells.
+# filler rules: metal tiles 1.2 to 5 um wide, 0.5 um or more apart and from
+# other metal; Activ tiles 1.1 um from every cell, macro and pad outline;
+# GatPoly stripes 1.0 um wide and 0.8 um apart, across Activ tiles with
+# 0.25 um of end cap, and 1.1 um from drawn Activ, GatPoly, Cont, implants
+# and wells.
 #
-# The signed-off layout of run 10 was filled with one 4 um metal pass and
-# separate GatPoly tiles. Its DRC (signoff drc) still read 13 density
-# markers: Metal2 to Metal4 under 25% in 800 um windows over the logic (down
-# to 11.7% beside the interpolator block), and GatPoly at 8.4% of the die
-# against 15%. Metal now gets a second pass of 2 um tiles into the gaps of
-# the logic area that the 4 um pass leaves, and every Activ tile carries two
-# GatPoly stripes. The first pass keeps 1 um spaces, so open areas stay at
-# 64% metal, under the 75% window maximum.
+# The layout of run 10, filled with one 4 um metal pass and separate GatPoly
+# tiles, read 13 density markers in sign-off's DRC: Metal2 to Metal4 under
+# 25% in 800 um windows over the logic (down to 11.7% beside the
+# interpolator block), and GatPoly at 8.4% of the die against 15%. Metal now
+# gets passes of 2 um and 1.2 um tiles into the gaps of the logic area that
+# the 4 um pass leaves, and every Activ tile carries two GatPoly stripes.
+# With the 2 um pass and the stripes, the same layout read 3 markers (Metal2
+# and Metal3 at 17.0% to 24.5%, in windows over or beside the interpolator,
+# whose black box holds no metal of its own). The first pass keeps 1 um
+# spaces, so open areas stay at 64% metal, under the 75% window maximum.
 FILL_DATATYPE = 22
 EDGE_CLEARANCE = 45.0
 WINDOW = 800.0
@@ -36,8 +39,10 @@ LAYERS = {
     "TopMetal1": (126, 5.0, 10.0, 3.0, 3.0),
     "TopMetal2": (134, 5.0, 10.0, 3.0, 3.0),
 }
-# Second metal pass (Metal1 to Metal5): width, height, space, clearance
-SMALL_METAL = (2.0, 2.0, 0.6, 0.6)
+# Further metal passes (Metal1 to Metal5), each into what the passes before
+# it left: width, height, space, clearance. The kit's metal filler rules ask
+# for 1.0 um of width and 0.42 um of space to fill and to metal.
+SMALL_METAL = [(2.0, 2.0, 0.6, 0.6), (1.2, 1.2, 0.5, 0.5)]
 # Activ tiles, spaced 1.35 um in y so that the stripes' end caps keep 0.85 um
 ACTIV = (1, 3.6, 3.8, 1.0, 1.35, 1.1)
 # GatPoly stripes across each Activ tile: x offsets in the tile, width, cap
@@ -154,11 +159,13 @@ for name, (number, width, height, space, clearance) in LAYERS.items():
     place_fill(name, cell, width, height, space, space, free)
     if not name.startswith("Metal"):
         continue
-    small_width, small_height, small_space, small_clearance = SMALL_METAL
-    small = fill_cell(f"{name}_small", [(number, db.Box(0, 0, um(small_width), um(small_height)))])
-    free = inside - macros.sized(um(small_clearance)) - keepout(number, small_clearance) \
-        - fill_shapes(number).sized(um(small_space))
-    place_fill(f"{name} (small)", small, small_width, small_height, small_space, small_space, free)
+    for small_width, small_height, small_space, small_clearance in SMALL_METAL:
+        label = f"{name}_{small_width:g}"
+        small = fill_cell(label, [(number, db.Box(0, 0, um(small_width), um(small_height)))])
+        free = inside - macros.sized(um(small_clearance)) - keepout(number, small_clearance) \
+            - fill_shapes(number).sized(um(small_space))
+        place_fill(f"{name} ({small_width:g} um)", small, small_width, small_height,
+                   small_space, small_space, free)
 
 # ------------------------------------------------------------------------------
 # Activ and GatPoly fill
