@@ -14,8 +14,8 @@
 #   1. design repair (slew, capacitance, fanout) with the flow's margins,
 #   2. functional setup and hold,
 #   3. shift-mode hold (shift_hold.tcl),
-#   4. the new and resized cells legalized, the design routed again from a
-#      fresh global route, antennas repaired, fill cells put back.
+#   4. the new and resized cells legalized, their nets routed again (see
+#      below for which), antennas repaired, fill cells put back.
 # Buffer removal and pin swaps are left out, so that the log's count of
 # changed nets and cells, from connections and positions before and after,
 # is the whole change.
@@ -80,6 +80,7 @@ eco_report "extracted, before repair"
 lassign [eco_snapshot] eco_nets_before eco_cells_before
 
 remove_fillers
+global_route -start_incremental
 
 repair_design_helper
 repair_timing -setup -setup_margin $::env(KIVU_ECO_SETUP_MARGIN) -sequence "sizeup,buffer" \
@@ -109,37 +110,81 @@ dict for {name cell} $eco_cells_after {
 }
 puts "ECO: $::eco_changed_cells cells new, resized or moved, $::eco_touched nets with new connections"
 
-# Detailed routing of only the changed nets stopped on wires that it had
-# itself drawn to off-track macro and pad pins (DRT-1010, non-orthogonal
-# wire, on nets that this round did not touch), as a trial on the run-10
-# database showed. Every signal wire is therefore removed and the design is
-# routed again from a fresh global route, as the flow's routing stages do.
-set ::eco_unrouted 0
-foreach net [$::eco_block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
+# Detailed routing in a fresh session cannot read back some of its own wires
+# at off-track macro and pad pins (DRT-1010, non-orthogonal wire), on nets
+# that this round did not touch, as trials on the run-10 and run-12
+# databases showed. The changed nets and every net on a macro or pad pin are
+# therefore unrouted and routed again from incremental global routes; should
+# the router still stop, every signal wire is removed and the design is
+# routed again from a fresh global route.
+proc eco_unroute {names} {
+    set count 0
+    foreach name $names {
+        set net [$::eco_block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr ::eco_unrouted
+    return $count
+}
+
+set eco_reroute {}
+dict for {name pins} $eco_nets_after {
+    if {![dict exists $eco_nets_before $name] || [dict get $eco_nets_before $name] ne $pins} {
+        dict set eco_reroute $name 1
     }
 }
-puts "ECO: $::eco_unrouted signal wires removed"
+dict for {name cell} $eco_cells_after {
+    if {[dict exists $eco_cells_before $name] && [dict get $eco_cells_before $name] eq $cell} {
+        continue
+    }
+    foreach iterm [[$::eco_block findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set eco_reroute [[$iterm getNet] getName] 1
+        }
+    }
+}
+foreach inst [$::eco_block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isPad]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set eco_reroute [[$iterm getNet] getName] 1
+        }
+    }
+}
+puts "ECO: [eco_unroute [dict keys $eco_reroute]] nets unrouted for incremental routing"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -congestion_iterations 30
-repair_antennas -iterations 5
-check_placement -verbose
-
-# ------------------------------------------------------------------------------
-# Routing, antennas and fill
-# ------------------------------------------------------------------------------
 set eco_route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend eco_route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$eco_route_args
+if {[catch {detailed_route {*}$eco_route_args} eco_error]} {
+    puts "ECO: incremental routing stopped ($eco_error), routing the whole design again"
+    set names {}
+    foreach net [$::eco_block getNets] {
+        lappend names [$net getName]
+    }
+    puts "ECO: [eco_unroute $names] signal wires removed"
+    pin_access
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt \
+        -congestion_iterations 30
+    repair_antennas -iterations 5
+    check_placement -verbose
+    detailed_route {*}$eco_route_args
+}
+
+# ------------------------------------------------------------------------------
+# Routing, antennas and fill
+# ------------------------------------------------------------------------------
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     repair_antennas
     detailed_route {*}$eco_route_args
