@@ -34,13 +34,23 @@ source $::env(FASTROUTE_TCL)
 set ::eco_block [ord::get_db_block]
 set ::eco_spef  [file join $::env(RESULTS_DIR) eco_extracted.spef]
 
+# Extraction drops the wires' patches (sign-off notes that no wire of run
+# 12's database had one), after which the router read those wires as
+# non-orthogonal (DRT-1010) or, with them unrouted, found 273,105 violations.
+# The design is therefore extracted in a session of its own, from a copy of
+# the database, and only the parasitics come back.
 proc eco_extract {} {
-    if {![info exists ::eco_corner_defined]} {
-        define_process_corner -ext_model_index 0 X
-        set ::eco_corner_defined 1
-    }
-    extract_parasitics -ext_model_file $::env(KIVU_ECO_RCX_RULES)
-    write_spef $::eco_spef
+    set copy   [file join $::env(RESULTS_DIR) eco_extract.odb]
+    set script [file join $::env(RESULTS_DIR) eco_extract.tcl]
+    write_db $copy
+    set file [open $script w]
+    puts $file "read_db $copy"
+    puts $file "define_process_corner -ext_model_index 0 X"
+    puts $file "extract_parasitics -ext_model_file $::env(KIVU_ECO_RCX_RULES)"
+    puts $file "write_spef $::eco_spef"
+    close $file
+    exec $::env(OPENROAD_EXE) -no_init -exit $script >& [file join $::env(LOG_DIR) eco_extract.log]
+    file delete $copy
     read_spef $::eco_spef
 }
 
@@ -110,13 +120,12 @@ dict for {name cell} $eco_cells_after {
 }
 puts "ECO: $::eco_changed_cells cells new, resized or moved, $::eco_touched nets with new connections"
 
-# Detailed routing in a fresh session cannot read back some of its own wires
-# at off-track macro and pad pins (DRT-1010, non-orthogonal wire), on nets
-# that this round did not touch, as trials on the run-10 and run-12
-# databases showed. The changed nets and every net on a macro or pad pin are
-# therefore unrouted and routed again from incremental global routes; should
-# the router still stop, every signal wire is removed and the design is
-# routed again from a fresh global route.
+# Only the changed nets need new wires. The nets on macro and pad pins are
+# routed again with them: there the router stopped on wires that an earlier
+# version of this script had extracted in place (DRT-1010, non-orthogonal
+# wire), and their patches matter most. Should the router still stop, every
+# signal wire is removed and the design is routed again from a fresh global
+# route.
 proc eco_unroute {names} {
     set count 0
     foreach name $names {
@@ -194,8 +203,5 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(KIVU_ECO_FILL_CELLS)
 check_placement
 global_connect
-
-eco_extract
-eco_report "routed and extracted"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
