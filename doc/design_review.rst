@@ -93,6 +93,13 @@ A1   With a derandomizer depth of 4 or more,    Serious   G raised from the plan
 
 The port-B fault run of R10 is ``make check-mbist``. On the routed netlist of
 run 09 it found a stuck bit in word 300 of hb_bank2 (MBIST_RESULT 0x04) and
-passed with no fault. S6's capture timing is judged in the shift mode of run
-10, which still shows 25 hold misses on synchronizer first stages. They stand
-in the open items of sign-off.
+passed with no fault. S6's capture timing is judged in the shift mode of
+sign-off. Run 10 showed 25 shift-mode hold misses on synchronizer first
+stages, which the functional repair could not see; the flow now repairs
+shift-mode hold after each functional repair and in its ECO stage
+(``flow/shift_hold.tcl``), and the full sign-off of run 14 reads shift hold
+as met at every corner. R7's macro clock pins are balanced against their
+read registers by ``flow/clock_balance.tcl``; in run 11 the flow's clock
+report reads at most 0.128 ns between any macro clock pin and its read
+registers, and ``make check-clock-tree`` reports the same pairs on the final
+database.

@@ -89,7 +89,17 @@ eco_extract
 eco_report "extracted, before repair"
 lassign [eco_snapshot] eco_nets_before eco_cells_before
 
-remove_fillers
+# Only the fill cells come out: remove_fillers also takes the decap cells,
+# which left run 14 with none of its 8% of decap.
+set eco_fill_masters $::env(KIVU_ECO_FILL_CELLS)
+set eco_fill_count 0
+foreach inst [$::eco_block getInsts] {
+    if {[[$inst getMaster] getName] in $eco_fill_masters} {
+        odb::dbInst_destroy $inst
+        incr eco_fill_count
+    }
+}
+puts "ECO: $eco_fill_count fill cells removed"
 global_route -start_incremental
 
 repair_design_helper
@@ -120,12 +130,11 @@ dict for {name cell} $eco_cells_after {
 }
 puts "ECO: $::eco_changed_cells cells new, resized or moved, $::eco_touched nets with new connections"
 
-# Only the changed nets need new wires. The nets on macro and pad pins are
-# routed again with them: there the router stopped on wires that an earlier
-# version of this script had extracted in place (DRT-1010, non-orthogonal
-# wire), and their patches matter most. Should the router still stop, every
-# signal wire is removed and the design is routed again from a fresh global
-# route.
+# Only the changed nets get new wires. The router stopped on wires at
+# off-track macro and pad pins (DRT-1010, non-orthogonal wire) only where an
+# earlier version of this script had extracted the design in place. Should
+# it still stop, every signal wire is removed and the design is routed again
+# from a fresh global route.
 proc eco_unroute {names} {
     set count 0
     foreach name $names {
@@ -153,17 +162,6 @@ dict for {name cell} $eco_cells_after {
         continue
     }
     foreach iterm [[$::eco_block findInst $name] getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-            dict set eco_reroute [[$iterm getNet] getName] 1
-        }
-    }
-}
-foreach inst [$::eco_block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] && ![$master isPad]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL"} {
             dict set eco_reroute [[$iterm getNet] getName] 1
         }

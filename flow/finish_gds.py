@@ -11,7 +11,7 @@ import klayout.db as db
 # Fill shapes sit on each layer's filler datatype (22), within the kit's
 # filler rules: metal tiles 1.2 to 5 um wide, 0.5 um or more apart and from
 # other metal; Activ tiles 1.1 um from every cell, macro and pad outline;
-# GatPoly stripes 1.0 um wide and 0.8 um apart, across Activ tiles with
+# GatPoly stripes 1.2 um wide and 0.8 um apart, across Activ tiles with
 # 0.25 um of end cap, and 1.1 um from drawn Activ, GatPoly, Cont, implants
 # and wells.
 #
@@ -25,6 +25,8 @@ import klayout.db as db
 # and Metal3 at 17.0% to 24.5%, in windows over or beside the interpolator,
 # whose black box holds no metal of its own). The first pass keeps 1 um
 # spaces, so open areas stay at 64% metal, under the 75% window maximum.
+# Run 12's layout read GatPoly at 14.8% of the die with 1.0 um stripes, so
+# they are 1.2 um wide.
 FILL_DATATYPE = 22
 EDGE_CLEARANCE = 45.0
 WINDOW = 800.0
@@ -46,7 +48,7 @@ SMALL_METAL = [(2.0, 2.0, 0.6, 0.6), (1.2, 1.2, 0.5, 0.5)]
 # Activ tiles, spaced 1.35 um in y so that the stripes' end caps keep 0.85 um
 ACTIV = (1, 3.6, 3.8, 1.0, 1.35, 1.1)
 # GatPoly stripes across each Activ tile: x offsets in the tile, width, cap
-STRIPES = ((0.4, 2.2), 1.0, 0.25)
+STRIPES = ((0.2, 2.2), 1.2, 0.25)
 # Separate GatPoly tiles where Activ fill does not reach
 GATPOLY = (5, 5.0, 1.4, 1.1, 1.1)
 # Drawn layers that GatPoly fill keeps 1.1 um from: Activ, GatPoly, Cont,
@@ -111,7 +113,9 @@ macros.merge()
 
 # Tiles are instances of one small fill cell per kind, placed by KLayout's
 # fill_region, which packs whole footprints (tile plus half a space on each
-# side) into the free region.
+# side) into the free region. The raster starts at the die origin, so every
+# tile lies on the 5 nm grid: with the origin left to the tool, sign-off's
+# DRC of run 12 found 168,544 off-grid fill edges.
 def fill_cell(name, shapes):
     cell = layout.create_cell(f"kivu_fill_{name}")
     for number, box in shapes:
@@ -125,7 +129,7 @@ def place_fill(name, cell, width, height, space_x, space_y, region):
     footprint = db.Box(-half_x, -half_y, um(width) + half_x, um(height) + half_y)
     region = region.sized(half_x, half_y)
     before = count_fill(cell)
-    top.fill_region(region, cell.cell_index(), footprint, None)
+    top.fill_region(region, cell.cell_index(), footprint, db.Point(0, 0))
     print(f"Fill {name}: {count_fill(cell) - before} tiles, {time.time() - start:.0f} s")
 
 
