@@ -113,9 +113,11 @@ macros.merge()
 
 # Tiles are instances of one small fill cell per kind, placed by KLayout's
 # fill_region, which packs whole footprints (tile plus half a space on each
-# side) into the free region. The raster starts at the die origin, so every
-# tile lies on the 5 nm grid: with the origin left to the tool, sign-off's
-# DRC of run 12 found 168,544 off-grid fill edges.
+# side) into the free region. The raster starts at the die origin (or half
+# a pitch from it), so every tile lies on the 5 nm grid: with the origin
+# left to the tool, sign-off's DRC of run 12 found 168,544 off-grid fill
+# edges. On run 14's layout the die-origin raster left Metal2 at 24.98% in
+# one window, so the smallest tiles get a second, shifted raster.
 def fill_cell(name, shapes):
     cell = layout.create_cell(f"kivu_fill_{name}")
     for number, box in shapes:
@@ -123,13 +125,13 @@ def fill_cell(name, shapes):
     return cell
 
 
-def place_fill(name, cell, width, height, space_x, space_y, region):
+def place_fill(name, cell, width, height, space_x, space_y, region, origin=(0.0, 0.0)):
     half_x = um(space_x) // 2
     half_y = um(space_y) // 2
     footprint = db.Box(-half_x, -half_y, um(width) + half_x, um(height) + half_y)
     region = region.sized(half_x, half_y)
     before = count_fill(cell)
-    top.fill_region(region, cell.cell_index(), footprint, db.Point(0, 0))
+    top.fill_region(region, cell.cell_index(), footprint, db.Point(um(origin[0]), um(origin[1])))
     print(f"Fill {name}: {count_fill(cell) - before} tiles, {time.time() - start:.0f} s")
 
 
@@ -170,6 +172,13 @@ for name, (number, width, height, space, clearance) in LAYERS.items():
             - fill_shapes(number).sized(um(small_space))
         place_fill(f"{name} ({small_width:g} um)", small, small_width, small_height,
                    small_space, small_space, free)
+    # The last size once more on a raster shifted by half its pitch, into
+    # the gaps that the die-origin raster could not use
+    pitch = small_width + small_space
+    free = inside - macros.sized(um(small_clearance)) - keepout(number, small_clearance) \
+        - fill_shapes(number).sized(um(small_space))
+    place_fill(f"{name} ({small_width:g} um, shifted)", small, small_width, small_height,
+               small_space, small_space, free, (pitch / 2, pitch / 2))
 
 # ------------------------------------------------------------------------------
 # Activ and GatPoly fill
