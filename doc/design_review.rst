@@ -91,15 +91,17 @@ A1   With a derandomizer depth of 4 or more,    Serious   G raised from the plan
 2 Runs That Cover the Findings
 ==============================
 
-The port-B fault run of R10 is ``make check-mbist``. On the routed netlist of
-run 09 it found a stuck bit in word 300 of hb_bank2 (MBIST_RESULT 0x04) and
+The port-B fault run of R10 is ``make check-mbist``. On the final netlist of
+run 15 it found a stuck bit in word 300 of hb_bank2 (MBIST_RESULT 0x04) and
 passed with no fault. S6's capture timing is judged in the shift mode of
 sign-off. Run 10 showed 25 shift-mode hold misses on synchronizer first
 stages, which the functional repair could not see; the flow now repairs
 shift-mode hold after each functional repair and in its ECO stage
-(``flow/shift_hold.tcl``), and the full sign-off of run 14 reads shift hold
-as met at every corner. R7's macro clock pins are balanced against their
-read registers by ``flow/clock_balance.tcl``; in run 11 the flow's clock
-report reads at most 0.128 ns between any macro clock pin and its read
-registers, and ``make check-clock-tree`` reports the same pairs on the final
-database.
+(``flow/shift_hold.tcl``). Sign-off of run 15 reads every register path in
+shift mode as met, and one port path (``ro_rst_n`` to its core-side
+synchronizer) 0.011 ns short, which stands in the open items. R7's macro
+clock pins are balanced against their read registers by
+``flow/clock_balance.tcl``: on run 15 ``make check-clock-tree`` reads at
+most 0.117 ns between a hit-buffer clock pin and its read registers at the
+slow corner, and the flow's clock report of the run-11 tree reads at most
+0.128 ns for the readout-FIFO banks, which that check does not cover.

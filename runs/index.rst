@@ -27,4 +27,12 @@ Run  Record                     Stage         WNS, ns  TNS    Hold, ns Overflow 
 11   11_repair_margins.rst      final,        +0.20    0      -0.28    0        --    --     1,781,109
                                 sign-off                       (shift,
                                 timing                         ports)
+12   12_eco_full_reroute.rst    ECO, sign-off met     0      met      --       --    --     --
+                                (stopped)
+13   13_clean_make.rst          ECO from a    --       --     --       --       --    --     --
+                                clean make
+14   14_eco_incremental.rst     ECO, sign-off met     0      -0.007   --       --    --     1,781,294
+                                (stopped)                      (shift)
+15   15_layout_of_record.rst    ECO, sign-off met     0      -0.011   0        --    --     --
+                                in two parts                   (shift)
 ==== ========================== ============= ======== ====== ======== ======== ===== ====== ===========
