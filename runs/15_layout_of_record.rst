@@ -40,6 +40,13 @@ Sign-off, every check but DRC and LVS::
     PASS  lock, design, size, structure, crossings, equiv, placement, antenna,
           parasitics, corners, coverage, bench, constrained, exceptions, sdc
 
+DRC and LVS on the filled layout (``--only drc,lvs``)::
+
+    PASS  lvs  24 of 24 items passed
+    density: M2Fil.h 18.162% and M3Fil.h 19.493% in the window (400,400)-(1200,1200)
+    front, wells, back: no markers but 830 Pad.fR beside the pads (not counted)
+    three extra decks still running when the session's work was landed
+
 3 Diagnosis
 ===========
 
@@ -52,5 +59,8 @@ Sign-off, every check but DRC and LVS::
   wire-load model, so it saw them as short. The hit-buffer outputs drive
   read registers placed about 270 um from the pins, which placement did not
   pull to the macro.
+- DRC: the two density windows hold the interpolator's black box, 400 um
+  square with no metal of its own; every other window passes with the new
+  fill, and the off-grid and GatPoly markers of run 12 are gone.
 - Next: a second extraction and repair round inside the ECO before the
   final route, and read registers placed against their macro's pins.

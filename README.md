@@ -59,8 +59,8 @@ clone (run 13, 122 minutes on six threads beside other runs).
 | Power, sustained workload | (reported) | 60.3 mW (25.2 mW clock, 16.7 mW pads) | 15, signoff power | -- |
 | Antennas (router's checker) | none | none | 15, signoff antenna | met |
 | Antennas, stricter deck (ratio 220) | none over | 6 gates inside hb_bank0 and hb_bank2 at 222.0 to 251.4 | 14, `make check-antenna` | open |
-| LVS | clean | @LVS@ | 15, signoff lvs | @LVS_STATE@ |
-| DRC on the merged, filled GDS | clean | @DRC@ | 15, signoff drc | @DRC_STATE@ |
+| LVS | clean | clean (24 of 24 items) on the filled layout | 15, signoff lvs | met |
+| DRC on the merged, filled GDS | clean | 2 density markers in the window over the interpolator black box (Metal2 18.2%, Metal3 19.5% against 25%); density, front-end, well and back-end decks otherwise clean but for 830 Pad.fR markers beside the pads, which sign-off does not count; three of the extra decks still running at the stop | 15, signoff drc | open |
 | Scan chains | 3, about equal | 3 x 1,890 flops, shift simulation passes | CI, `make check-scan scan-sim` | met |
 | Memory test on the final netlist, with a port-B fault | reports the fault | MBIST_RESULT 0x04 for a stuck bit in hb_bank2, 0x00 without it | 15, `make check-mbist` | met |
 | No unknown output after reset (four-state) | none | none over 800 ns | 15, `make check-reset-x` | met |
@@ -103,7 +103,8 @@ lock,design,bench,mutants` beside the flow through detailed placement with
 scan, then `scripts/check_floorplan.tcl` and `scripts/check_scan.tcl` with
 their failing cases, the scan shift simulation, and `signoff run --early` on
 the placed database. It passed in a clean clone at commit 3e3581d, with an
-empty HOME, in 17 minutes on this machine while other runs shared it.
+empty HOME, in 17 minutes on this machine while other runs shared it, and
+again at commit 0c4f651.
 
 | Target | Result |
 |---|---|
