@@ -36,7 +36,9 @@ failing test.
 
 Every stage from synthesis through scan, the clock tree, routing, the ECO
 stage and the merged, filled layout ran from `make flow-final` in a clean
-clone (run 13, 122 minutes on six threads beside other runs).
+clone (run 13, 122 minutes on six threads beside other runs, with the ECO
+stage of commit ae3342e; run 15 then used the ECO of a90d261, which keeps the
+decap and reroutes only the changed nets).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
