@@ -13,8 +13,8 @@ SIGNOFF_OUT     = build/signoff
 include flow/flow.mk
 include tests/scan/scan.mk
 
-.PHONY: all ci ci-function ci-layout bench mutants coverage early signoff check-floorplan check-scan \
-        check-scan-bad flow-check-bad image clean
+.PHONY: all ci ci-function ci-layout function bench mutants coverage early signoff signoff-scan-sim \
+        check-floorplan check-scan check-scan-bad flow-check-bad image clean
 
 all: flow-place
 
@@ -67,26 +67,58 @@ image: flow-image
 # Continuous integration: function, flow through global placement, constraints
 # ==============================================================================
 # The function checks and the flow run side by side, with 8 and 4 threads.
+# Each step leaves a pass or fail mark, and the summary counts the marks.
+CI_MARKS = build/ci
+CI_STEPS = 7
+CI_STEP  = step() { name=$$1; shift; if "$$@"; then touch $(CI_MARKS)/$$name.pass; \
+           else touch $(CI_MARKS)/$$name.fail; echo "ci: step $$name failed"; fi; }; step
+
 ci:
+	rm -rf $(CI_MARKS)
+	mkdir -p $(CI_MARKS)
 	$(MAKE) -j2 --output-sync=target ci-function ci-layout
-	@echo "ci: 7 passed, 0 failed"
+	@passed=$$(find $(CI_MARKS) -name '*.pass' | wc -l); \
+	failed=$$(( $(CI_STEPS) - passed )); \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 ci-function:
-	$(MAKE) mutants
+	$(CI_STEP) function $(MAKE) function
 
 ci-layout:
-	$(MAKE) flow-check
-	$(MAKE) check-scan
-	$(MAKE) check-scan-bad
-	$(MAKE) scan-sim
-	$(MAKE) early
-	$(MAKE) flow-check-bad
+	$(CI_STEP) floorplan $(MAKE) flow-check
+	$(CI_STEP) scan $(MAKE) check-scan
+	$(CI_STEP) scan-bad $(MAKE) check-scan-bad
+	$(CI_STEP) scan-sim $(MAKE) scan-sim
+	$(CI_STEP) early $(MAKE) early
+	$(CI_STEP) bad-cases $(MAKE) flow-check-bad check-layers-bad
+
+# Lock, bench, mutants and coverage in one run, since coverage joined at RTL
+# freeze
+function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
+	    --out $(SIGNOFF_OUT)/function
 
 # ==============================================================================
 # Full sign-off
 # ==============================================================================
+# Every stage from a clean checkout, sign-off with its figures recorded in
+# runs/signoff.csv, then every own check on the same layout. The own checks
+# all run before the target fails on any of them.
+SIGNOFF_CHECKS = check-clock-tree check-cells check-tm2 check-layers check-antenna \
+                 check-reset-x check-mbist signoff-scan-sim
+
 signoff: flow-final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/full \
+	    2>&1 | tee build/signoff_full.log || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) 2>&1 | tee build/signoff_checks.log || status=1; \
+	tail -1 build/signoff_full.log; \
+	exit $$status
+
+# Scan shift through every chain on the final netlist
+signoff-scan-sim:
+	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v SCAN_WORK=build/scan/final
 
 clean:
 	rm -rf build/flow build/signoff

@@ -55,10 +55,12 @@ export SYNTH_CANONICALIZE_TCL = $(KIVU_FLOW_DIR)/synth_keep_pads.tcl
 # ==============================================================================
 # Floorplan
 # ==============================================================================
-# The die is sized from the netlist in floorplan_size.tcl at the start
-# utilization below, then the pad ring is built around the core.
+# The outline is fixed at RTL freeze: 2,465 x 2,560 um, the die that a 52%
+# start utilization gave, with the height that the east pad row needs.
+# floorplan_size.tcl derives the core inside it and reports the utilization.
+export KIVU_DIE_WIDTH         = 2465
+export KIVU_DIE_HEIGHT        = 2560
 export KIVU_START_UTILIZATION = 52
-export KIVU_MIN_DIE_HEIGHT    = 2560
 export KIVU_RING_GAP          = 60
 
 export PRE_FLOORPLAN_TCL  = $(KIVU_FLOW_DIR)/floorplan_size.tcl
@@ -102,6 +104,8 @@ export PLACE_DENSITY           = 0.60
 # ring places every pin, so cells have no position before this point. The
 # spare cell clusters are added in the same hook.
 export POST_GLOBAL_PLACE_TCL  ?= $(KIVU_FLOW_DIR)/post_global_place.tcl
+# SRAM interface registers are held at their pins during global placement
+export PRE_GLOBAL_PLACE_TCL   ?= $(KIVU_FLOW_DIR)/macro_registers.tcl
 export PRE_RESIZE_TCL          = $(KIVU_FLOW_DIR)/pre_resize.tcl
 
 # ==============================================================================
@@ -145,9 +149,10 @@ export SLEW_MARGIN        = 20
 export MIN_ROUTING_LAYER  = Metal2
 export MAX_ROUTING_LAYER  = Metal5
 
-# Diodes on the nets across the interpolator's edge, whose abstract has no
-# antenna areas, ahead of global routing and the router's own repair
-export PRE_GLOBAL_ROUTE_TCL  = $(KIVU_FLOW_DIR)/interp_antenna.tcl
+# Diodes on the nets across the edges of the interpolator and the SRAMs,
+# whose abstracts have no antenna areas, ahead of global routing and the
+# router's own repair
+export PRE_GLOBAL_ROUTE_TCL  = $(KIVU_FLOW_DIR)/macro_antenna.tcl
 export POST_GLOBAL_ROUTE_TCL = $(KIVU_FLOW_DIR)/post_global_route.tcl
 
 # Decap takes free row sites before detailed routing. Gaps narrower than the
@@ -170,6 +175,12 @@ export POST_DENSITY_FILL_TCL = $(KIVU_FLOW_DIR)/eco.tcl
 export KIVU_ECO_FILL_CELLS   = $(FILL_CELLS)
 export KIVU_ECO_SETUP_MARGIN = 0.05
 export KIVU_ECO_HOLD_MARGIN  = 0.05
+# Shift hold is repaired to 0.10 ns and accepted from 0.05 ns: run 15's
+# port path read +0.02 ns here and -0.011 ns at sign-off.
+export KIVU_ECO_SHIFT_HOLD_MARGIN = 0.10
+export KIVU_ECO_SHIFT_HOLD_TARGET = 0.05
+# Repair rounds, each on a fresh extraction of the routed wires
+export KIVU_ECO_ROUNDS       = 3
 # The kit's OpenRCX rules, which sign-off's extraction reads (its parasitics
 # log names them), rather than the platform's, which read 10% less
 # capacitance (240 against 267 fF) on the window-search net that missed

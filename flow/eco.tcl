@@ -82,53 +82,50 @@ proc eco_report {label} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# ------------------------------------------------------------------------------
-# Repair on the routed wires
-# ------------------------------------------------------------------------------
-eco_extract
-eco_report "extracted, before repair"
-lassign [eco_snapshot] eco_nets_before eco_cells_before
-
-# Only the fill cells come out: remove_fillers also takes the decap cells,
-# which left run 14 with none of its 8% of decap.
-set eco_fill_masters $::env(KIVU_ECO_FILL_CELLS)
-set eco_fill_count 0
-foreach inst [$::eco_block getInsts] {
-    if {[[$inst getMaster] getName] in $eco_fill_masters} {
-        odb::dbInst_destroy $inst
-        incr eco_fill_count
+# Electrical misses on the routed wires, pad pins left out: their 10 pF board
+# load and 3.75 ns slew are judged by sign-off against the pad's own limits.
+proc eco_electrical_misses {} {
+    sta::with_output_to_variable report {
+        report_check_types -max_slew -max_capacitance -max_fanout -violators
     }
-}
-puts "ECO: $eco_fill_count fill cells removed"
-global_route -start_incremental
-
-repair_design_helper
-repair_timing -setup -setup_margin $::env(KIVU_ECO_SETUP_MARGIN) -sequence "sizeup,buffer" \
-    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin $::env(KIVU_ECO_HOLD_MARGIN) -verbose
-kivu_shift_hold "" $::env(KIVU_ECO_HOLD_MARGIN)
-eco_report "after repair, before legalizing"
-
-detailed_placement
-check_placement -verbose
-
-# ------------------------------------------------------------------------------
-# Changed cells and nets
-# ------------------------------------------------------------------------------
-lassign [eco_snapshot] eco_nets_after eco_cells_after
-set ::eco_touched 0
-dict for {name pins} $eco_nets_after {
-    if {![dict exists $eco_nets_before $name] || [dict get $eco_nets_before $name] ne $pins} {
-        incr ::eco_touched
+    set misses {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]
+            && ![string match u_pad_* $pin]} {
+            lappend misses $pin
+        }
     }
+    return [lsort -unique $misses]
 }
-set ::eco_changed_cells 0
-dict for {name cell} $eco_cells_after {
-    if {![dict exists $eco_cells_before $name] || [dict get $eco_cells_before $name] ne $cell} {
-        incr ::eco_changed_cells
+
+# A buffer right at an SRAM pin that still misses. Repair buffers on these
+# nets were sized from the wire-load estimate of the new net, and the
+# routed wire read more.
+proc eco_buffer_macro_pin {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        return 0
     }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} {
+        return 0
+    }
+    set box [$iterm getBBox]
+    set dbu [$::eco_block getDbUnitsPerMicron]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                       [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set net [get_nets -of_objects $pin]
+    if {[$iterm isOutputSignal]} {
+        set loads {}
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            lappend loads [get_full_name $load]
+        }
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads -location $location
+    } else {
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins [list $name] -location $location
+    }
+    return 1
 }
-puts "ECO: $::eco_changed_cells cells new, resized or moved, $::eco_touched nets with new connections"
 
 # Only the changed nets get new wires. The router stopped on wires at
 # off-track macro and pad pins (DRT-1010, non-orthogonal wire) only where an
@@ -151,42 +148,101 @@ proc eco_unroute {names} {
     return $count
 }
 
-set eco_reroute {}
-dict for {name pins} $eco_nets_after {
-    if {![dict exists $eco_nets_before $name] || [dict get $eco_nets_before $name] ne $pins} {
-        dict set eco_reroute $name 1
-    }
-}
-dict for {name cell} $eco_cells_after {
-    if {[dict exists $eco_cells_before $name] && [dict get $eco_cells_before $name] eq $cell} {
-        continue
-    }
-    foreach iterm [[$::eco_block findInst $name] getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-            dict set eco_reroute [[$iterm getNet] getName] 1
-        }
-    }
-}
-puts "ECO: [eco_unroute [dict keys $eco_reroute]] nets unrouted for incremental routing"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
 set eco_route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend eco_route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-if {[catch {detailed_route {*}$eco_route_args} eco_error]} {
-    puts "ECO: incremental routing stopped ($eco_error), routing the whole design again"
-    set names {}
-    foreach net [$::eco_block getNets] {
-        lappend names [$net getName]
+
+# ------------------------------------------------------------------------------
+# Repair rounds on the routed wires
+# ------------------------------------------------------------------------------
+# Every round repairs on a fresh extraction, so the nets that the round
+# before created are read as routed. Rounds end when no electrical miss is
+# left and setup, functional hold and shift hold meet their margins.
+eco_extract
+eco_report "extracted, before repair"
+
+# Only the fill cells come out: remove_fillers also takes the decap cells,
+# which left run 14 with none of its 8% of decap.
+set eco_fill_masters $::env(KIVU_ECO_FILL_CELLS)
+set eco_fill_count 0
+foreach inst [$::eco_block getInsts] {
+    if {[[$inst getMaster] getName] in $eco_fill_masters} {
+        odb::dbInst_destroy $inst
+        incr eco_fill_count
     }
-    puts "ECO: [eco_unroute $names] signal wires removed"
-    pin_access
-    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt \
-        -congestion_iterations 30
-    repair_antennas -iterations 5
+}
+puts "ECO: $eco_fill_count fill cells removed"
+
+for {set eco_round 1} {$eco_round <= $::env(KIVU_ECO_ROUNDS)} {incr eco_round} {
+    set misses [eco_electrical_misses]
+    set setup  [worst_slack -max]
+    set hold   [worst_slack -min]
+    set shift  [kivu_shift_worst_hold]
+    puts [format "ECO round %d: %d electrical misses, setup %.3f, hold %.3f, shift hold %.3f ns" \
+              $eco_round [llength $misses] $setup $hold $shift]
+    if {$eco_round > 1 && [llength $misses] == 0 && $setup >= 0 && $hold >= 0
+        && $shift >= $::env(KIVU_ECO_SHIFT_HOLD_TARGET)} {
+        break
+    }
+    lassign [eco_snapshot] eco_nets_before eco_cells_before
+    global_route -start_incremental
+
+    repair_design_helper
+    set buffered 0
+    foreach pin [eco_electrical_misses] {
+        incr buffered [eco_buffer_macro_pin $pin]
+    }
+    puts "ECO round $eco_round: $buffered buffers at SRAM pins"
+    repair_timing -setup -setup_margin $::env(KIVU_ECO_SETUP_MARGIN) -sequence "sizeup,buffer" \
+        -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+    repair_timing -hold -hold_margin $::env(KIVU_ECO_HOLD_MARGIN) -verbose
+    kivu_shift_hold "" $::env(KIVU_ECO_SHIFT_HOLD_MARGIN)
+    eco_report "round $eco_round after repair, before legalizing"
+
+    detailed_placement
     check_placement -verbose
-    detailed_route {*}$eco_route_args
+
+    # Changed cells and nets
+    lassign [eco_snapshot] eco_nets_after eco_cells_after
+    set eco_reroute {}
+    dict for {name pins} $eco_nets_after {
+        if {![dict exists $eco_nets_before $name] || [dict get $eco_nets_before $name] ne $pins} {
+            dict set eco_reroute $name 1
+        }
+    }
+    set changed_cells 0
+    dict for {name cell} $eco_cells_after {
+        if {[dict exists $eco_cells_before $name] && [dict get $eco_cells_before $name] eq $cell} {
+            continue
+        }
+        incr changed_cells
+        foreach iterm [[$::eco_block findInst $name] getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set eco_reroute [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    puts "ECO round $eco_round: $changed_cells cells new, resized or moved"
+    puts "ECO round $eco_round: [eco_unroute [dict keys $eco_reroute]] nets unrouted for incremental routing"
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$eco_round.rpt
+
+    if {[catch {detailed_route {*}$eco_route_args} eco_error]} {
+        puts "ECO: incremental routing stopped ($eco_error), routing the whole design again"
+        set names {}
+        foreach net [$::eco_block getNets] {
+            lappend names [$net getName]
+        }
+        puts "ECO: [eco_unroute $names] signal wires removed"
+        pin_access
+        global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt \
+            -congestion_iterations 30
+        repair_antennas -iterations 5
+        check_placement -verbose
+        detailed_route {*}$eco_route_args
+    }
+    eco_extract
+    eco_report "round $eco_round, routed and extracted"
 }
 
 # ------------------------------------------------------------------------------

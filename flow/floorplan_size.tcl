@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# floorplan_size.tcl : die and core from netlist area
+# floorplan_size.tcl : fixed die, core and start utilization
 # ------------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -30,28 +30,18 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
-# Core
+# Die
 # ------------------------------------------------------------------------------
-set utilization [expr {$::env(KIVU_START_UTILIZATION) / 100.0}]
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+# The outline has been fixed since RTL freeze at the size that the start
+# utilization gave then, so a later netlist changes the utilization, never
+# the die.
+set die_width  $::env(KIVU_DIE_WIDTH)
+set die_height $::env(KIVU_DIE_HEIGHT)
 
 # Depth from the die edge to the core: seal ring and bond pad, the pad itself,
 # and the gap that carries the core ring.
 set ring_depth [expr {$::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE) \
                     + $::env(IO_LENGTH) + $::env(KIVU_RING_GAP)}]
-
-# A square core unless the east pad row forces a taller die, in which case the
-# core gives up width to hold the utilization.
-set core_height [expr {max(sqrt($core_area), $::env(KIVU_MIN_DIE_HEIGHT) - 2 * $ring_depth)}]
-set core_width  [expr {$core_area / $core_height}]
-
-# ------------------------------------------------------------------------------
-# Die
-# ------------------------------------------------------------------------------
-# Integer die edges keep the 1 um pad sites filled to the corner. The core
-# origin sits on the 0.48 um column and 3.78 um row grid.
-set die_width  [expr {int(ceil($core_width + 2 * $ring_depth))}]
-set die_height [expr {max($::env(KIVU_MIN_DIE_HEIGHT), int(ceil($core_height + 2 * $ring_depth)))}]
 
 foreach lib [$db getLibs] {
     set found [$lib findSite $::env(PLACE_SITE)]
@@ -69,7 +59,9 @@ set core_y1    [expr {$core_y0 + floor(($die_height - 2 * $core_y0) / $site_y) *
 set ::env(DIE_AREA)  [format "0 0 %d %d" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $core_x0 $core_y0 $core_x1 $core_y1]
 
-puts [format "Floorplan: cells %.0f um2 (scan size), macros %.0f um2, start utilization %.0f%%" \
-          $cell_area $macro_area [expr {$utilization * 100}]]
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+puts [format "Floorplan: cells %.0f um2 (scan size), macros %.0f um2, start utilization %.1f%% (planned %d%%)" \
+          $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}] \
+          $::env(KIVU_START_UTILIZATION)]
 puts [format "Floorplan: core %.2f x %.2f um, ring depth %.0f um, die %d x %d um" \
           [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $ring_depth $die_width $die_height]

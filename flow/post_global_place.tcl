@@ -2,6 +2,15 @@
 # post_global_place.tcl : scan stitching and spare cells after placement
 # ------------------------------------------------------------------------------
 
+# Macro interface registers held for global placement are legalized with
+# the rest
+if {[info exists ::kivu_pinned_registers]} {
+    set block [ord::get_db_block]
+    foreach name $::kivu_pinned_registers {
+        [$block findInst $name] setPlacementStatus PLACED
+    }
+}
+
 if {[info exists ::env(KIVU_SCAN_STITCH_TCL)] && $::env(KIVU_SCAN_STITCH_TCL) ne ""} {
     source $::env(KIVU_SCAN_STITCH_TCL)
 }

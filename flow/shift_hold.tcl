@@ -31,6 +31,39 @@ proc kivu_estimate {parasitics} {
     }
 }
 
+# repair_timing -hold left ro_rst_n to its core-side synchronizer 0.011 ns
+# short in run 15 (RSZ-0064), since the pad net also feeds the readout
+# resets. A delay cell at the endpoint alone mends such a port path: these
+# inputs are asynchronous in the functional mode, so their setup is not
+# timed there.
+proc kivu_port_hold_delays {margin} {
+    set count 0
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 50 -slack_max $margin] {
+        set start [[[$path_end path] start_path] pin]
+        if {![sta::Pin_is_top_level_port $start]} {
+            continue
+        }
+        set endpoint [get_full_name [[$path_end path] pin]]
+        set net      [get_nets -of_objects [get_pins $endpoint]]
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins [list $endpoint]
+        incr count
+    }
+    puts "Shift mode: $count delay cells at port-path endpoints"
+}
+
+# Worst shift-mode hold slack, with the functional constraints loaded again
+# afterwards
+proc kivu_shift_worst_hold {} {
+    kivu_clear_port_delays
+    read_sdc $::env(KIVU_SHIFT_SDC)
+    unset_case_analysis [get_ports scan_en]
+    set slack [worst_slack -min]
+    kivu_clear_port_delays
+    read_sdc $::env(KIVU_SDC)
+    unset_case_analysis [get_ports scan_en]
+    return $slack
+}
+
 proc kivu_shift_hold {parasitics {margin ""}} {
     if {$margin eq ""} {
         set margin $::env(KIVU_SHIFT_HOLD_MARGIN)
@@ -48,6 +81,7 @@ proc kivu_shift_hold {parasitics {margin ""}} {
     report_worst_slack -min
     report_worst_slack -max
     repair_timing -hold -hold_margin $margin -verbose
+    kivu_port_hold_delays $margin
     puts "Shift mode after hold repair:"
     report_worst_slack -min
     report_worst_slack -max

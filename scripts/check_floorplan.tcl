@@ -47,6 +47,9 @@ close $handle
 set target_utilization 52.0
 set utilization_band   3.0
 set min_die_height     2560.0
+set die_width          2465.0
+set die_height         2560.0
+set max_die_area       6310400.0
 set halo               40.0
 set hit_channel        200.0
 set channel_band       10.0
@@ -104,6 +107,10 @@ check {$high_wires == 0} "no signal wire above Metal5 ($high_wires found)"
 # Die and utilization
 # ==============================================================================
 check {[um [$die dy]] >= $min_die_height} [format "die height %.0f um at least %.0f um" [um [$die dy]] $min_die_height]
+check {[um [$die dx]] == $die_width && [um [$die dy]] == $die_height} \
+    [format "die %.0f x %.0f um, fixed at %.0f x %.0f um" [um [$die dx]] [um [$die dy]] $die_width $die_height]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+check {$die_area <= $max_die_area} [format "die area %.0f um2 at most %.0f um2" $die_area $max_die_area]
 
 set cell_area  0.0
 set macro_area 0.0

@@ -12,12 +12,13 @@ CHECK_PYTHON  ?= $(PYTHON_EXE)
 .PHONY: checks checks-bad \
         check-clock-tree check-clock-tree-bad check-cells check-cells-bad \
         check-tm2 check-tm2-bad check-antenna check-antenna-bad \
-        check-reset-x check-reset-x-bad check-mbist check-mbist-bad
+        check-reset-x check-reset-x-bad check-mbist check-mbist-bad \
+        check-layers check-layers-bad
 
-checks: check-clock-tree check-cells check-tm2 check-reset-x check-mbist check-antenna
+checks: check-clock-tree check-cells check-tm2 check-layers check-reset-x check-mbist check-antenna
 
 checks-bad: check-clock-tree-bad check-cells-bad check-tm2-bad check-reset-x-bad \
-            check-mbist-bad check-antenna-bad
+            check-mbist-bad check-antenna-bad check-layers-bad
 
 # ==============================================================================
 # Core clock skew, insertion and macro leaf skew
@@ -184,3 +185,28 @@ check-mbist-bad:
 	$(SIM_COPY)
 	$(SIM_RUN) --name mbist-bad --bench tests/mbist/mbist_tb.sv --work $(SIM_WORK)/mbist_bad \
 	    --fault $(MBIST_FAULT) --expect-fail "MBIST_FAIL is 1"
+
+# ==============================================================================
+# Signal and clock routing on Metal1 to Metal5
+# ==============================================================================
+LAYERS_DB      ?= $(CHECK_RESULTS)/6_final.odb
+LAYERS_BAD_DB  ?= $(CHECK_RESULTS)/3_place.odb
+LAYERS_WORK     = $(CHECK_WORK)/layers
+
+check-layers:
+	mkdir -p $(LAYERS_WORK)
+	CHECK_DB=$(LAYERS_DB) $(CHECK_OPENROAD) scripts/check_layers.tcl > $(LAYERS_WORK)/check.log 2>&1 \
+	    || { grep '^layers\|^Error' $(LAYERS_WORK)/check.log; exit 1; }
+	grep '^layers' $(LAYERS_WORK)/check.log
+	grep -q '^layers: PASS' $(LAYERS_WORK)/check.log
+
+# One signal wire moved to TopMetal1 must fail
+check-layers-bad:
+	mkdir -p $(LAYERS_WORK)/bad
+	BAD_INPUT=$(LAYERS_BAD_DB) BAD_OUTPUT=$(LAYERS_WORK)/bad/bad.odb \
+	    $(CHECK_OPENROAD) tests/cases/layers_topmetal1/write_bad_db.tcl > $(LAYERS_WORK)/bad/write.log 2>&1
+	! CHECK_DB=$(LAYERS_WORK)/bad/bad.odb $(CHECK_OPENROAD) scripts/check_layers.tcl \
+	    > $(LAYERS_WORK)/bad/check.log 2>&1
+	grep '^layers' $(LAYERS_WORK)/bad/check.log
+	grep -q '^layers: MISS .* above Metal5' $(LAYERS_WORK)/bad/check.log
+	@echo "check-layers-bad: PASS, the check fails on the bad case"

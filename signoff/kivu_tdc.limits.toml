@@ -78,3 +78,9 @@ load_ff = 10000
 [[goal]]
 figure = "bench_channel_khits_per_s"
 min = 4900
+
+# Outline at RTL freeze: 2,465 x 2,560 um, from 52% starting utilization
+# with the 2,560 um die height that the east pad row needs
+[[goal]]
+figure = "die_area_um2"
+max = 6310400

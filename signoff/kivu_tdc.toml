@@ -9,6 +9,9 @@ design  = "design.json"
 [vars]
 results = "build/flow/results/ihp-sg13g2/kivu_tdc/base"
 
+# The extra DRC rules take over an hour on a die of 2.5 x 2.6 mm
+patience = 4
+
 [files]
 synth = "$results/1_2_yosys.v"
 odb   = "$results/6_final.odb"

@@ -99,6 +99,8 @@ module kivu_tdc_tb;
   int      spi_prev_addr;
   int      spi_prev_value;
   bit      spi_prev_value_known;
+  bit      spi_first_due;
+  int      core_resets;
   int      bench_errors;
 
   // ---------------------------------------------------------------------------
@@ -373,6 +375,8 @@ module kivu_tdc_tb;
     if (!level) begin
       core_fall_time = $realtime;
       spi_prev_known = 1'b0;
+      spi_first_due  = 1'b1;
+      core_resets++;
     end
     reset_since_sample = 1'b1;
     model.core_reset(level, $realtime);
@@ -395,6 +399,8 @@ module kivu_tdc_tb;
       ro_rst_n   = 1'b0;
       core_fall_time = $realtime;
       spi_prev_known = 1'b0;
+      spi_first_due  = 1'b1;
+      core_resets++;
       reset_since_sample = 1'b1;
       model.core_reset(1'b0, $realtime);
       model.ro_reset(1'b0, $realtime);
@@ -462,6 +468,9 @@ module kivu_tdc_tb;
     logic [31:0] expected;
     logic [31:0] mask;
     bit          known;
+    bit          first_frame;
+    bit          started_out_of_reset;
+    int          resets_at_start;
 
     spi_request = 1'b0;
     wait (model != null);
@@ -472,6 +481,9 @@ module kivu_tdc_tb;
       spi_busy  = 1'b1;
       miso_word = '0;
       wait_until(clear_of_edges($realtime));
+      started_out_of_reset = (core_rst_n === 1'b1);
+      first_frame          = spi_first_due && started_out_of_reset;
+      resets_at_start      = core_resets;
       spi_cs_n = 1'b0;
       for (int i = 0; i < spi_request_length; i++) begin
         spi_mosi = (i < 32) ? spi_request_word[31 - i] : 1'b0;
@@ -487,6 +499,14 @@ module kivu_tdc_tb;
       wait_ns(SPI_PERIOD / 2.0 + spi_request_hold);
       spi_cs_n = 1'b1;
       spi_mosi = 1'b0;
+
+      // The first frame after a core reset shifts out zero
+      if (first_frame && spi_request_length == 32 && miso_word !== '0) begin
+        bench_error($sformatf("first SPI frame after core reset reads %08h, expected 0", miso_word));
+      end
+      if (started_out_of_reset && core_resets == resets_at_start) begin
+        spi_first_due = 1'b0;
+      end
 
       // Read data of the previous frame
       if (spi_request_length == 32 && spi_request_check && spi_prev_known) begin
@@ -1507,6 +1527,8 @@ module kivu_tdc_tb;
     spi_prev_addr      = 0;
     spi_prev_value     = 0;
     spi_prev_value_known = 1'b0;
+    spi_first_due      = 1'b1;
+    core_resets        = 0;
     bench_errors       = 0;
 
     if (!$value$plusargs("test=%s", test)) begin
