@@ -544,18 +544,40 @@ Total                                            1.664 mm2
 Core at 52% utilization                          3.20 mm2
 ================================================ ===========
 
-The core is about 1,790 x 1,790 um. Pads, bond pads and seal ring take
-2 x (180 + 140) = 640 um across the die, and the core power ring with its
-spacing about 70 um more, so the die is about 2.5 mm wide. Its height is
-2.6 mm, above the 2,560 um of section 10, which leaves 40 um spare on the east
-edge. The starting utilization measured on the floorplan of run 09 is 52.49%
-(542,402 um2 of cells and 1,064,133 um2 of macros over a 3,060,394 um2
-core).
+Each side of the die adds about 380 um outside the core: 180 um of pad,
+140 um of bond pad and seal ring, and a 60 um gap that carries the core power
+ring. The east edge needs a die height of 2,560 um (section 10), which leaves
+a core 1,795.5 um tall, and the core width follows from the area at 52%. The
+outline was fixed at RTL freeze at 2,465 x 2,560 um, so a later netlist
+changes the utilization and never the die.
 
-Once the macros and their halos are removed, the rows cover about 1.6 mm2.
-Decap of at least 8% of the row area is then about 0.13 mm2, and cells and
-decap together fill about 45% of the rows, which leaves room for hold padding,
-clock buffers and spare cells.
+Once the macros and their halos are removed, the rows were planned to cover
+about 1.6 mm2. Decap of at least 8% of the row area is then about 0.13 mm2,
+and cells and decap together were expected to fill about 45% of the rows,
+which leaves room for hold padding, clock buffers and spare cells.
+
+The layout of record is run 15, whose database holds the floorplan,
+placement and routing of run 11 with the ECO stage of run 15 applied. Its
+figures are given in the table below. Figures marked (est.) rest on the SRAM
+abstract or on a model of the typical corner alone, and are estimates.
+
+============================ ================================================= ======
+Item                         Value                                             Run
+============================ ================================================= ======
+Die                          2,465 x 2,560 um, 6.310 mm2                       15
+Core                         1,704.5 x 1,795.5 um, 3.060 mm2, lower left       15
+                             corner at (380.2, 381.8) um
+Standard-cell rows           635 rows, 1.438 mm2                               15
+Macro area                   1,064,133 um2, from the abstracts (est.)          15
+Starting utilization         52.49%, with 542,402 um2 of cells (est.)          15
+Final utilization            58.2%, with 717,178 um2 of placed cells (est.)    15
+Decap                        14,554 cells, 167,870 um2, 11.67% of the rows     15
+Placed cells and decap       61.5% of the rows                                 15
+============================ ================================================= ======
+
+The rows cover 1.438 mm2, and cells and decap fill 61.5% of them against the
+planned 45%, because the layout has about a fifth more cells than planned
+(section 11.3).
 
 11.2 Placement of blocks
 ------------------------
@@ -586,9 +608,82 @@ bank, 350 to 380 um either side of that line, so the search loop spans about
 760 um. The array is 2 x 685.5 um wide and, with its outer halos, about 720 um
 tall, which fits the north half of the core.
 
+The macros of run 15 are placed as listed below, in die coordinates from the
+southwest corner.
+
+=================== =========== ====================== ======================
+Macro               Orient      Lower left, um         Upper right, um
+=================== =========== ====================== ======================
+``hb_bank0``        MY          (506.96, 1,916.46)     (1,192.45, 2,136.23)
+``hb_bank1``        R0          (1,272.56, 1,916.46)   (1,958.05, 2,136.23)
+``hb_bank2``        R180        (506.96, 1,496.88)     (1,192.45, 1,716.65)
+``hb_bank3``        MX          (1,272.56, 1,496.88)   (1,958.05, 1,716.65)
+``rf_bank0``        MX          (1,358.96, 423.36)     (2,044.45, 643.13)
+``rf_bank1``        R0          (1,358.96, 842.94)     (2,044.45, 1,062.71)
+``u_interp``        R0          (420.48, 423.36)       (820.80, 823.62)
+=================== =========== ====================== ======================
+
+The two rows of the hit buffer face a channel of 199.8 um, and its columns
+are 80.1 um apart. The FIFO banks face a channel of 199.8 um and stand
+40.2 um from the east edge of the core. The interpolator stands 40.3 um from
+the west edge of the core and 41.6 um from its south edge.
+
 Macros keep a halo of at least 40 um. Signals use Metal1 to Metal5. The macros
 block Metal1 to Metal4, and Metal5 crosses them only where their power straps
 leave room, so the read buses and the merge tree route around them.
+
+11.3 Cell count
+---------------
+
+The plan estimated about 31,000 placed cells. The layout of run 15 has
+37,094 placed cells, with ``DERAND_DEPTH`` at 6, the top of its range
+(section 3.3). This is the count of the flow's final report and of the
+sign-off placement figures: every standard cell, with the antenna diodes,
+spares and ties, but without decap, fill, the pad ring and the macros. Its
+area is 717,178 um2.
+
+The breakdown by origin below was counted on the final database of run 15 by
+the cell breakdown script, which puts every instance in exactly one class.
+
+========================================== ======= ==========
+Class                                      Cells   Area, um2
+========================================== ======= ==========
+Synthesized logic (5,670 flip-flops)       24,654  526,813
+Scan lock-up latches                       3       87
+Clock tree buffers                         1,698   77,021
+Clock balance buffers and delay stages     249     3,578
+Clock tree dummy loads                     653     7,894
+Repair buffers on clock nets               3       136
+Clock gates                                149     4,596
+Design repair buffers                      4,896   39,788
+Setup repair buffers                       12      98
+Hold buffers, both modes                   2,234   36,393
+Spare cells, ties included                 720     7,969
+Tie cells                                  1,588   11,525
+Antenna diodes at the interpolator edge    144     784
+Antenna diodes from the router's repair    91      495
+Placed cells                               37,094  717,178
+========================================== ======= ==========
+
+The same database holds 14,554 decap cells and 157,306 fill cells, which the
+placed count leaves out, and no tap cells, because the kit needs none. The
+pad ring adds 353 instances (72 pads, 72 bond pads, 209 pad fillers and
+corners) and the macros seven.
+
+Sign-off counts 24,803 cells in the synthesized netlist with buffers and ties
+aside (run 15). They reach the layout unchanged in number, as the
+synthesized logic and the clock gates of the table. The other 12,291 cells
+are added by the flow. Design repair gives 4,896, of which 3,665 come from
+timing-driven global placement. The clock tree adds 2,603 cells besides the
+gates, hold repair 2,234, tie cells 1,588 (one for each tied pin) and the
+spare clusters 720.
+
+The names of the hold buffers do not carry their mode, so the split comes
+from the logs. Functional repair inserted 707 buffers at the clock tree and
+55 at global routing (run 11), and none in the ECO stage (run 15), which is
+762 in all. Shift-mode repair inserted 1,286 and 185 (run 11) and 1 (run 15),
+which is 1,472. The sum equals the 2,234 hold buffers of the database, so
+none was removed afterwards.
 
 12 Clock Tree and Power Grid
 ============================
@@ -619,9 +714,33 @@ Each macro's clock pin shares a leaf branch with its read registers, with at
 most 0.15 ns of skew between them (section 13). Clock gates with a test enable
 sit on the derandomizer entries and on idle units. The ``ro_clk`` tree is
 small and stays in the east half, and the ``spi_sck`` tree serves only the SPI
-shift register and bit counter. On the routed layout of run 09, with the
-extracted parasitics of run 10, the insertion is 3.052 ns and the skew
-0.515 ns at the slow corner.
+shift register and bit counter.
+
+The tree of run 15 holds 1,698 buffers (``sg13g2_buf_16``) from the tree
+builder, 249 balance buffers and delay stages and 653 dummy loads. Design
+repair added two buffers to the net from the ``core_clk`` pad to the root of
+its tree and one to the ``spi_sck`` pad's net. The 149 clock gates are 144 on
+the derandomizer entries, four on the hit buffer's read registers and one in
+the readout FIFO for the memory test. Its figures over 5,303 registers, ten
+macro clock pins and the interpolator are given below, on the routed layout
+with the parasitics that sign-off extracted.
+
+=========== ================== ========= =====================================
+Corner      Insertion from     Skew      Hit-buffer clock pin to its read
+            the pad                      registers, worst
+=========== ================== ========= =====================================
+Slow        2.913 ns           0.415 ns  0.117 ns (``hb_bank1``)
+Typical     1.925 ns           0.293 ns  0.065 ns (``hb_bank1``)
+Fast        1.374 ns           0.242 ns  0.046 ns (``hb_bank1``)
+Limit       3.5 ns             0.6 ns    0.15 ns
+=========== ================== ========= =====================================
+
+The slow-corner insertion is 0.087 ns under the planned 3.0 ns. The
+readout-FIFO banks were at most 0.128 ns from their read registers in the
+flow's clock report of run 11, whose tree run 15 keeps. The worst clock slew
+is 38.3 ps against 150 ps, judged at the typical corner alone (run 15, est.).
+The clock takes 25.2 mW of the 60.3 mW drawn on the sustained workload at the
+typical corner (run 15, est.).
 
 12.2 Power grid
 ---------------
@@ -635,11 +754,46 @@ straps.
 The static drop may not exceed 2% of the supply on either rail at 1.25 times
 the peak power. Static drop scales with current, so the limit is 1.6% at peak
 power. Peak power is taken with all channels at full hit rate, back-to-back
-triggers and readout saturated. The worst drop measured in run 10 is 0.40% on VDD and 0.38% on VSS.
+triggers and readout saturated.
 
 Decap covers at least 8% of the row area and is spread across the core.
 Tied-off spare-cell clusters lie on a grid whose pitch of at most 280 um keeps
 every logic cell within 200 um of one.
+
+The grid of run 15 is listed below.
+
+============================ ==================================================
+Part                         Run 15
+============================ ==================================================
+Core ring                    TopMetal1 and TopMetal2, 10 um wide, 6 um apart,
+                             4.5 um outside the core
+Vertical straps              TopMetal1, 6 um wide, 90 um pitch, 19 for each
+                             supply
+Horizontal straps            TopMetal2, 6 um wide, 90 um pitch, 20 for each
+                             supply
+Row rails                    Metal1, 0.44 um wide
+Macro straps                 Metal5, 2 um wide, 20 um pitch, across the macros'
+                             Metal4 supply pins
+============================ ==================================================
+
+Its figures are given in the table below.
+
+============================================ ================================ ======
+Figure                                       Value                            Run
+============================================ ================================ ======
+Narrowest gap beside a wide TopMetal2 line   5.00 um                          15
+Static drop on VDD                           0.47% (5.58 mV) (est.)           15
+Static drop on VSS                           0.40% (4.77 mV) (est.)           15
+Decap, share of the rows                     11.67%, no 200 um window         15
+                                             without decap
+Spare clusters                               72 of 10 cells on an 8 x 9       15
+                                             grid, farthest logic cell
+                                             149.1 um away
+============================================ ================================ ======
+
+The drop was taken at the power of the sustained workload at the typical
+corner. It is an estimate, because the interpolator's Liberty views carry no
+power and the pads' own current is left out.
 
 13 Timing Budgets
 =================

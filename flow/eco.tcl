@@ -120,10 +120,11 @@ proc eco_buffer_macro_pin {name} {
         foreach load [get_pins -of_objects $net -filter "direction == input"] {
             lappend loads [get_full_name $load]
         }
-        insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads -location $location
     } else {
-        insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins [list $name] -location $location
+        set loads [list $name]
     }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads -location $location \
+        -buffer_name eco_pin_buffer -net_name eco_pin_net
     return 1
 }
 

@@ -47,7 +47,7 @@ foreach macro [$block getInsts] {
             continue
         }
         foreach load [$net getITerms] {
-            if {[[$load getInst] getMaster] isBlock] || ![$load isInputSignal]} {
+            if {[[[$load getInst] getMaster] isBlock] || ![$load isInputSignal]} {
                 continue
             }
             set box [[$load getInst] getBBox]

@@ -45,7 +45,8 @@ proc kivu_port_hold_delays {margin} {
         }
         set endpoint [get_full_name [[$path_end path] pin]]
         set net      [get_nets -of_objects [get_pins $endpoint]]
-        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins [list $endpoint]
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins [list $endpoint] \
+            -buffer_name shift_hold_delay -net_name shift_hold_net
         incr count
     }
     puts "Shift mode: $count delay cells at port-path endpoints"

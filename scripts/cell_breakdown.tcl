@@ -21,7 +21,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Each class is a test on the instance name, master name and master type, and
 # on whether the cell drives a clock net. The placed-cell figure counts the
 # standard cells without tap, decap and fill, as the flow's final report does.
-set repair_names {^(place|fanout|wire|load_slew|max_length)\d+$}
+set repair_names {^(place|fanout|wire|load_slew|max_length|eco_pin_buffer)\d+$}
 set setup_names  {^(rebuffer|split|clone)\d+$}
 
 set classes {
@@ -45,7 +45,7 @@ set classes {
     setup       placed  "Setup repair buffers"
         {[regexp $setup_names $name]}
     hold        placed  "Hold buffers, both modes"
-        {[regexp {^hold\d+$} $name]}
+        {[regexp {^(hold|shift_hold_delay)\d+$} $name]}
     spare       placed  "Spare cells (ties included)"
         {[regexp {^spare_\d+_\d+_} $name]}
     tie         placed  "Tie cells"
