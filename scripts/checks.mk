@@ -172,14 +172,19 @@ check-reset-x-bad:
 	$(SIM_RUN) --name reset-x-bad --bench tests/reset_x/reset_x_tb.sv --work $(SIM_WORK)/reset_x_bad \
 	    --edit tests/cases/reset_x_ro_port/edit.py --expect-fail "unknown outputs after reset"
 
-# Hit-buffer bank 2, port-B word 300, bit 17 stuck at 1: MBIST_RESULT bit 2
-MBIST_FAULT ?= 2:300:17
+# One fault per macro kind: hit-buffer bank 2, port-B word 300, bit 17 stuck
+# at 1 (MBIST_RESULT bit 2), and readout-FIFO bank 1, port-A word 200, bit 9
+# stuck at 1 (MBIST_RESULT bit 5)
+MBIST_FAULT    ?= hb2:300:17
+MBIST_RF_FAULT ?= rf1:200:9
 
 check-mbist:
 	$(SIM_COPY)
 	$(SIM_RUN) --name mbist --bench tests/mbist/mbist_tb.sv --work $(SIM_WORK)/mbist
 	$(SIM_RUN) --name mbist-fault --bench tests/mbist/mbist_tb.sv --work $(SIM_WORK)/mbist_fault \
 	    --fault $(MBIST_FAULT) --plusarg expect=04
+	$(SIM_RUN) --name mbist-rf-fault --bench tests/mbist/mbist_tb.sv --work $(SIM_WORK)/mbist_rf_fault \
+	    --fault $(MBIST_RF_FAULT) --plusarg expect=20
 
 check-mbist-bad:
 	$(SIM_COPY)

@@ -54,18 +54,21 @@ def write_cell_models(name, work):
     return [cells, STDCELL_UDP, IO_MODEL]
 
 
-# A stuck bit in one port-B read word. The faulty copy of the model gets its own
-# module names, and only the chosen bank's instance in the netlist copy uses it.
+# A stuck bit in one read word: port B of a hit-buffer bank, which the memory
+# test reads through port B, or port A of a readout-FIFO bank, which it reads
+# through port A. The faulty copy of the model gets its own module names, and
+# only the chosen bank's instance in the netlist copy uses it.
 def write_sram_models(name, work, fault, netlist):
     if not fault:
         return [SRAM_MODEL, SRAM_CORE], netlist
-    bank, address, bit = fault
+    kind, bank, address, bit = fault
+    port = "b" if kind == "hb" else "a"
     core = SRAM_CORE.read_text()
-    read = "dr_b_r<=mem_arr[B_ADDR_MUX];"
+    read = f"dr_{port}_r<=mem_arr[{port.upper()}_ADDR_MUX];"
     if core.count(read) != 1:
-        fail(name, f"port-B read not found once in {SRAM_CORE}")
-    core = core.replace(read, f"dr_b_r<=(B_ADDR_MUX == {address}) ? "
-                        f"(mem_arr[B_ADDR_MUX] | (1 << {bit})) : mem_arr[B_ADDR_MUX];")
+        fail(name, f"port-{port.upper()} read not found once in {SRAM_CORE}")
+    core = core.replace(read, f"dr_{port}_r<=({port.upper()}_ADDR_MUX == {address}) ? "
+                        f"(mem_arr[{port.upper()}_ADDR_MUX] | (1 << {bit})) : mem_arr[{port.upper()}_ADDR_MUX];")
     core, renamed = re.subn(r"\bSRAM_2P_behavioral_bm_bist\b", "SRAM_2P_behavioral_bm_bist_stuck", core)
     wrapper, wrapped = re.subn(r"\b(RM_IHPSG13_2P_512x32_c2_bm_bist|SRAM_2P_behavioral_bm_bist)\b",
                                r"\1_stuck", SRAM_MODEL.read_text())
@@ -74,13 +77,14 @@ def write_sram_models(name, work, fault, netlist):
     (work / "sram_stuck_core.v").write_text(core)
     (work / "sram_stuck.v").write_text(wrapper)
 
-    instance = rf"(?m)^(\s*)RM_IHPSG13_2P_512x32_c2_bm_bist(\s+\\u_core\.u_hit_buffer\.hb_bank{bank}\.u_macro\s)"
+    block = "u_hit_buffer" if kind == "hb" else "u_ro_fifo"
+    instance = rf"(?m)^(\s*)RM_IHPSG13_2P_512x32_c2_bm_bist(\s+\\u_core\.{block}\.{kind}_bank{bank}\.u_macro\s)"
     text, count = re.subn(instance, r"\1RM_IHPSG13_2P_512x32_c2_bm_bist_stuck\2", netlist.read_text())
     if count != 1:
-        fail(name, f"hit-buffer bank {bank} found {count} times in {netlist}")
+        fail(name, f"bank {kind}_bank{bank} found {count} times in {netlist}")
     faulty = work / "netlist_fault.v"
     faulty.write_text(text)
-    print(f"{name}: fault, bit {bit} of port-B read word {address} of hb_bank{bank} stuck at 1")
+    print(f"{name}: fault, bit {bit} of port-{port.upper()} read word {address} of {kind}_bank{bank} stuck at 1")
     return [SRAM_MODEL, SRAM_CORE, work / "sram_stuck.v", work / "sram_stuck_core.v"], faulty
 
 
@@ -135,7 +139,8 @@ def main():
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--edit", type=Path, help="Python edit(text) applied to a copy of the netlist")
-    parser.add_argument("--fault", help="BANK:ADDRESS:BIT, stuck at 1 in a port-B read word")
+    parser.add_argument("--fault", help="[hb|rf]BANK:ADDRESS:BIT, a read-word bit stuck at 1 "
+                        "(a bare BANK is a hit-buffer bank)")
     parser.add_argument("--plusarg", action="append", default=[])
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--expect-fail", metavar="TEXT",
@@ -157,8 +162,12 @@ def main():
         netlist = edit_netlist(name, netlist, args.edit.resolve(), work)
     fault = None
     if args.fault:
-        fault = tuple(int(field) for field in args.fault.split(":"))
-        if len(fault) != 3 or not 0 <= fault[0] <= 3:
+        match = re.fullmatch(r"(hb|rf)?(\d+):(\d+):(\d+)", args.fault)
+        if not match:
+            fail(name, f"bad --fault {args.fault}")
+        kind = match.group(1) or "hb"
+        fault = (kind, *(int(field) for field in match.group(2, 3, 4)))
+        if fault[1] > (3 if kind == "hb" else 1) or fault[2] > 511 or fault[3] > 31:
             fail(name, f"bad --fault {args.fault}")
 
     sram_models, netlist = write_sram_models(name, work, fault, netlist)
