@@ -124,3 +124,4 @@ clean:
 	rm -rf build/flow build/signoff
 
 include scripts/checks.mk
+include flow/handoff.mk

@@ -21,11 +21,32 @@ if {$cell eq ""} {
 }
 
 # ------------------------------------------------------------------------------
+# Pins of the model against the abstract
+# ------------------------------------------------------------------------------
+set model_pins {}
+set iterator [$cell liberty_port_iterator]
+while {[$iterator has_next]} {
+    set port [$iterator next]
+    if {[$port is_bus]} {
+        set members [$port member_iterator]
+        while {[$members has_next]} {
+            lappend model_pins [[$members next] bus_name]
+        }
+    } else {
+        lappend model_pins [$port bus_name]
+    }
+}
+set chip [[ord::get_db] findMaster kivu_tdc]
+set lef_pins [lmap mterm [$chip getMTerms] {$mterm getName}]
+set only_model [lmap pin $model_pins {expr {$pin in $lef_pins ? [continue] : $pin}}]
+set only_lef   [lmap pin $lef_pins {expr {$pin in $model_pins ? [continue] : $pin}}]
+if {[llength $only_model] > 0 || [llength $only_lef] > 0} {
+    stop "pins only in the model: $only_model; only in the abstract: $only_lef"
+}
+
+# ------------------------------------------------------------------------------
 # Wrapper
 # ------------------------------------------------------------------------------
-# The wrapper brings every pin of the abstract out to a port of its own, so
-# the link fails on a pin that the model does not have.
-set chip [[ord::get_db] findMaster kivu_tdc]
 set ports {}
 foreach mterm [$chip getMTerms] {
     set name [$mterm getName]
@@ -87,6 +108,6 @@ if {$path eq ""} {
     stop "no path from ro_clk to ro_data\[0\]"
 }
 set delay [get_property [lindex [get_property $path points] end] arrival]
-puts [format "liberty-check: %s, %d pins, %d timing arcs, %d clocks, ro_clk to ro_data\[0\] %.3f ns" \
+puts [format "liberty-check: %s, %d pins as in the abstract, %d timing arcs, %d clocks, ro_clk to ro_data\[0\] %.3f ns" \
     $corner $pins $arcs $clocks $delay]
 puts "liberty-check: PASS at $corner"

@@ -3,8 +3,8 @@
 # Liberty timing model of the chip at one corner
 # ==============================================================================
 
-# One corner per session: with several corners loaded, the model of the fast
-# corner took the slow corner's delays.
+# One corner per session: with several corners loaded, write_timing_model
+# gives the fast model the slow corner's delays, which hides hold misses.
 set corner $::env(HANDOFF_CORNER)
 foreach library $::env(HANDOFF_LIBERTY) {
     read_liberty $library

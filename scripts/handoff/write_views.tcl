@@ -16,11 +16,12 @@ write_abstract_lef $out/lef/kivu_tdc.lef
 # ------------------------------------------------------------------------------
 # Netlists
 # ------------------------------------------------------------------------------
-# The plain netlist leaves out every cell without logic, as 6_final.v does.
-# The supply netlist keeps fill, decap, diodes and I/O fillers, which all
-# connect to the supplies, and leaves out only the bond pads, which are
-# metal alone and have no netlist view in the kit.
-set physical_types {COVER* CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP* PAD_SPACER}
+# The plain netlist leaves out the cells without signal pins. It keeps the
+# antenna diodes, which 6_final.v drops, since the routed parasitics name
+# their pins. The supply netlist keeps fill, decap and I/O fillers too and
+# leaves out only the bond pads, which are metal alone with no netlist view
+# in the kit.
+set physical_types {COVER* CORE_SPACER CORE_WELLTAP ENDCAP* PAD_SPACER}
 set physical {}
 set bond_masters {}
 foreach lib [[ord::get_db] getLibs] {
@@ -79,10 +80,10 @@ foreach bond $bonds {
         }
     }
     switch $side {
-        west  { set key [list 0 [expr {-$y}]] }
-        south { set key [list 1 $x] }
-        east  { set key [list 2 $y] }
-        north { set key [list 3 [expr {-$x}]] }
+        west  { set key [expr {$height - $y}] }
+        south { set key [expr {$width + $x}] }
+        east  { set key [expr {$width + $height + $y}] }
+        north { set key [expr {2 * $width + 2 * $height - $x}] }
     }
 
     set net [[lindex [$bond getITerms] 0] getNet]
@@ -126,15 +127,8 @@ foreach bond $bonds {
         [$net getName] $kind $direction [$nearest getName] [[$nearest getMaster] getName]]
 }
 
-set rows   [lsort -command {apply {{a b} {
-    lassign [lindex $a 0] edge_a place_a
-    lassign [lindex $b 0] edge_b place_b
-    if {$edge_a != $edge_b} {
-        return [expr {$edge_a - $edge_b}]
-    }
-    return [expr {$place_a < $place_b ? -1 : ($place_a > $place_b)}]
-}}} $rows]
-set table  [open $out/kivu_tdc_pads.csv w]
+set rows [lsort -integer -index 0 $rows]
+set table [open $out/kivu_tdc_pads.csv w]
 puts $table "pad,side,x_um,y_um,net,kind,direction,pad_instance,pad_cell"
 set number 0
 foreach row $rows {
