@@ -14,7 +14,7 @@ include flow/flow.mk
 include tests/scan/scan.mk
 
 .PHONY: all ci ci-function ci-layout function bench mutants coverage early signoff signoff-scan-sim \
-        check-floorplan check-scan check-scan-bad flow-check-bad image clean
+        signoff-run check-floorplan check-scan check-scan-bad flow-check-bad image clean
 
 all: flow-place
 
@@ -102,19 +102,24 @@ function:
 # ==============================================================================
 # Full sign-off
 # ==============================================================================
-# Every stage from a clean checkout, sign-off with its figures recorded in
-# runs/signoff.csv, then every own check on the same layout. The own checks
-# all run before the target fails on any of them.
-SIGNOFF_CHECKS = check-clock-tree check-cells check-tm2 check-layers check-antenna \
-                 check-reset-x check-mbist signoff-scan-sim
+# Every stage from a clean checkout, then sign-off with its figures recorded
+# in runs/signoff.csv beside every own check on the same layout. The clock
+# check waits for sign-off's parasitics. Every check runs before the target
+# fails on any of them.
+SIGNOFF_CHECKS = check-cells check-tm2 check-layers check-antenna check-reset-x check-mbist \
+                 signoff-scan-sim
 
 signoff: flow-final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/full \
-	    2>&1 | tee build/signoff_full.log || status=1; \
-	$(MAKE) -k $(SIGNOFF_CHECKS) 2>&1 | tee build/signoff_checks.log || status=1; \
+	$(MAKE) -k -j4 --output-sync=target signoff-run $(SIGNOFF_CHECKS) || status=1; \
+	$(MAKE) check-clock-tree || status=1; \
 	tail -1 build/signoff_full.log; \
 	exit $$status
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/full \
+	    > build/signoff_full.log 2>&1 || { tail -40 build/signoff_full.log; exit 1; }
+	tail -40 build/signoff_full.log
 
 # Scan shift through every chain on the final netlist
 signoff-scan-sim:
