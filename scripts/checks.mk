@@ -13,7 +13,7 @@ CHECK_PYTHON  ?= $(PYTHON_EXE)
         check-clock-tree check-clock-tree-bad check-cells check-cells-bad \
         check-tm2 check-tm2-bad check-antenna check-antenna-bad \
         check-reset-x check-reset-x-bad check-mbist check-mbist-bad \
-        check-layers check-layers-bad
+        check-layers check-layers-bad report-hold-buffers
 
 checks: check-clock-tree check-cells check-tm2 check-layers check-reset-x check-mbist check-antenna
 
@@ -215,3 +215,14 @@ check-layers-bad:
 	grep '^layers' $(LAYERS_WORK)/bad/check.log
 	grep -q '^layers: MISS .* above Metal5' $(LAYERS_WORK)/bad/check.log
 	@echo "check-layers-bad: PASS, the check fails on the bad case"
+
+# ==============================================================================
+# Hold buffer chains against test-mode clock skew (a report)
+# ==============================================================================
+HOLD_DB ?= $(CHECK_RESULTS)/6_final.odb
+
+report-hold-buffers:
+	mkdir -p $(CHECK_WORK)/hold
+	HOLD_DB=$(HOLD_DB) FLOW_HOME=$(CHECK_FLOW) $(CHECK_OPENROAD) scripts/hold_buffers.tcl \
+	    > $(CHECK_WORK)/hold/report.log 2>&1 || { grep '^hold-buffers\|^Error' $(CHECK_WORK)/hold/report.log; exit 1; }
+	grep '^hold-buffers' $(CHECK_WORK)/hold/report.log
