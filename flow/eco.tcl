@@ -190,12 +190,15 @@ for {set eco_round 1} {$eco_round <= $::env(KIVU_ECO_ROUNDS)} {incr eco_round} {
     lassign [eco_snapshot] eco_nets_before eco_cells_before
     global_route -start_incremental
 
-    repair_design_helper
+    # SRAM pins first, on the extracted reading: run 17's design repair
+    # resized the driver of rf_bank1 A_DIN[31] on the old wire's parasitics,
+    # read the pin as met, and the routed result still missed.
     set buffered 0
-    foreach pin [eco_electrical_misses] {
+    foreach pin $misses {
         incr buffered [eco_buffer_macro_pin $pin]
     }
     puts "ECO round $eco_round: $buffered buffers at SRAM pins"
+    repair_design_helper
     repair_timing -setup -setup_margin $::env(KIVU_ECO_SETUP_MARGIN) -sequence "sizeup,buffer" \
         -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
     repair_timing -hold -hold_margin $::env(KIVU_ECO_HOLD_MARGIN) -verbose
