@@ -27,6 +27,15 @@ import klayout.db as db
 # spaces, so open areas stay at 64% metal, under the 75% window maximum.
 # Run 12's layout read GatPoly at 14.8% of the die with 1.0 um stripes, so
 # they are 1.2 um wide.
+#
+# Run 15's layout still read Metal2 at 18.2% and Metal3 at 19.5% in the
+# window (400,400)-(1200,1200), a quarter of which is the interpolator's
+# empty black box: the rest of that window has to carry 33.4%, and tiles of
+# any size and raster tried gave 19% to 30% between the logic's wires. Within
+# half a window of the interpolator, Metal2 and Metal3 therefore get shape
+# fill instead of the 2 um and 1.2 um passes: the free area at the kit's
+# 0.42 um space, opened to its 1.0 um minimum width and cut into pieces of
+# at most 5 um.
 FILL_DATATYPE = 22
 EDGE_CLEARANCE = 45.0
 WINDOW = 800.0
@@ -45,6 +54,9 @@ LAYERS = {
 # it left: width, height, space, clearance. The kit's metal filler rules ask
 # for 1.0 um of width and 0.42 um of space to fill and to metal.
 SMALL_METAL = [(2.0, 2.0, 0.6, 0.6), (1.2, 1.2, 0.5, 0.5)]
+# Shape fill near the interpolator: layers, minimum width, space, largest piece
+DENSE_LAYERS = ("Metal2", "Metal3")
+SHAPE_FILL = (1.0, 0.42, 5.0)
 # Activ tiles, spaced 1.35 um in y so that the stripes' end caps keep 0.85 um
 ACTIV = (1, 3.6, 3.8, 1.0, 1.35, 1.1)
 # GatPoly stripes across each Activ tile: x offsets in the tile, width, cap
@@ -99,6 +111,7 @@ inside = db.Region(die.enlarged(-um(EDGE_CLEARANCE), -um(EDGE_CLEARANCE)))
 # arrays hold most of the layout's shapes) are left out of the keep-outs.
 outlines = db.Region()
 macros = db.Region()
+interpolator = db.Region()
 macro_cells = set()
 for instance in top.each_inst():
     box = instance.bbox()
@@ -107,8 +120,11 @@ for instance in top.each_inst():
     if name.startswith("RM_IHPSG13") or name == "tdc_interp":
         macros.insert(box)
         macro_cells.add(instance.cell.cell_index())
+    if name == "tdc_interp":
+        interpolator.insert(box)
 outlines.merge()
 macros.merge()
+dense_zone = interpolator.sized(um(WINDOW / 2)) & inside
 
 
 # Tiles are instances of one small fill cell per kind, placed by KLayout's
@@ -156,6 +172,35 @@ def fill_shapes(number):
     return db.Region(top.begin_shapes_rec(index))
 
 
+def opened(region, width):
+    return region.sized(-um(width / 2)).sized(um(width / 2))
+
+
+# Pieces come from the free area cut by a grid of slots on the die origin, so
+# that every piece stays within one 5 um square. Opening with a square keeps
+# the Manhattan width but can leave diagonal necks and touching corners under
+# the kit's Euclidean width and space checks, so pieces that fail either
+# check are dropped whole rather than trimmed. So are pieces beside the I/O
+# corner cells' 45-degree metal, which come out slanted and off the 5 nm grid.
+def place_shape_fill(name, number):
+    width, space, piece = SHAPE_FILL
+    free = dense_zone - macros.sized(um(space)) - keepout(number, space) \
+        - fill_shapes(number).sized(um(space))
+    pitch = um(piece + space)
+    bounds = dense_zone.bbox()
+    slots = db.Region()
+    for x in range(bounds.left // pitch * pitch - um(space), bounds.right, pitch):
+        slots.insert(db.Box(x, bounds.bottom, x + um(space), bounds.top))
+    for y in range(bounds.bottom // pitch * pitch - um(space), bounds.top, pitch):
+        slots.insert(db.Box(bounds.left, y, bounds.right, y + um(space)))
+    pieces = opened(opened(free, width) - slots, width)
+    failed = pieces.space_check(um(space)).polygons(1) + pieces.width_check(um(width)).polygons(1) \
+        + pieces.grid_check(um(0.005), um(0.005)).polygons(1)
+    pieces -= pieces.interacting(failed) + pieces.non_rectilinear()
+    top.shapes(layout.layer(number, FILL_DATATYPE)).insert(pieces)
+    print(f"Fill {name} (shapes): {pieces.count()} pieces, {time.time() - start:.0f} s")
+
+
 # ------------------------------------------------------------------------------
 # Metal fill
 # ------------------------------------------------------------------------------
@@ -165,20 +210,23 @@ for name, (number, width, height, space, clearance) in LAYERS.items():
     place_fill(name, cell, width, height, space, space, free)
     if not name.startswith("Metal"):
         continue
+    tiled = inside - dense_zone if name in DENSE_LAYERS else inside
     for small_width, small_height, small_space, small_clearance in SMALL_METAL:
         label = f"{name}_{small_width:g}"
         small = fill_cell(label, [(number, db.Box(0, 0, um(small_width), um(small_height)))])
-        free = inside - macros.sized(um(small_clearance)) - keepout(number, small_clearance) \
+        free = tiled - macros.sized(um(small_clearance)) - keepout(number, small_clearance) \
             - fill_shapes(number).sized(um(small_space))
         place_fill(f"{name} ({small_width:g} um)", small, small_width, small_height,
                    small_space, small_space, free)
     # The last size once more on a raster shifted by half its pitch, into
     # the gaps that the die-origin raster could not use
     pitch = small_width + small_space
-    free = inside - macros.sized(um(small_clearance)) - keepout(number, small_clearance) \
+    free = tiled - macros.sized(um(small_clearance)) - keepout(number, small_clearance) \
         - fill_shapes(number).sized(um(small_space))
     place_fill(f"{name} ({small_width:g} um, shifted)", small, small_width, small_height,
                small_space, small_space, free, (pitch / 2, pitch / 2))
+    if name in DENSE_LAYERS:
+        place_shape_fill(name, number)
 
 # ------------------------------------------------------------------------------
 # Activ and GatPoly fill
