@@ -14,7 +14,7 @@ include flow/flow.mk
 include tests/scan/scan.mk
 
 .PHONY: all ci ci-function ci-layout function bench mutants coverage early signoff signoff-scan-sim \
-        signoff-run check-floorplan check-scan check-scan-bad flow-check-bad image clean
+        signoff-run formal-mutant29 check-floorplan check-scan check-scan-bad flow-check-bad image clean
 
 all: flow-place
 
@@ -130,3 +130,20 @@ clean:
 
 include scripts/checks.mk
 include flow/handoff.mk
+
+# ==============================================================================
+# Mutant 29 is equivalent to the design
+# ==============================================================================
+# Proof on chan_unit with every input free; the sanity task drops a visible
+# reset instead and must fail.
+formal-mutant29:
+	rm -rf build/formal/mutant29
+	mkdir -p build/formal
+	cp -r tests/formal/mutant29 build/formal/mutant29
+	sed -i 's|\.\./\.\./\.\./rtl/|$(CURDIR)/rtl/|' build/formal/mutant29/eq.sby
+	cd build/formal/mutant29 && sby -f eq.sby prove > prove.log 2>&1 \
+	    || { tail -5 prove.log; exit 1; }
+	grep -q 'DONE (PASS' build/formal/mutant29/prove.log
+	cd build/formal/mutant29 && ! sby -f eq.sby sanity > sanity.log 2>&1
+	grep -q 'DONE (FAIL' build/formal/mutant29/sanity.log
+	@echo "formal-mutant29: PASS, outputs equal with the mutant, and the sanity change is found"

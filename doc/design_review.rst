@@ -88,7 +88,90 @@ A1   With a derandomizer depth of 4 or more,    Serious   G raised from the plan
      search whose window held it could miss it                                                       run, test=maxwindow
 ==== ========================================== ========= ========================================== ======================
 
-2 Runs That Cover the Findings
+3 Review of the Plan Changes
+============================
+
+The changes made after the second review (G following the depth, MBIST
+waiting for empty paths, per-trigger write counts, one Gray pointer per FIFO
+macro, the synchronized ``ro_rst_n``, window stored with each trigger, and
+``scan_en`` free in shift mode) were reviewed once more against the
+requirements and the specification alone, by working the cases listed in each
+row. Rows T1 to T14 hold its findings. The two serious ones each got a
+directed bench run, named in the last column. Sixteen further cases came out
+correct, among them a full-lap walk, two FIFO words in one cycle, each reset
+alone and both in each cycle of a transfer, and shift mode with ``scan_en``
+free.
+
+The findings are listed below.
+
+==== ========================================== ========= ========================================== ======================
+ID   Case                                       Severity  Fix or state                               Covered by
+==== ========================================== ========= ========================================== ======================
+T1   L counts D turns only if a pending lead    Serious   Both hold in the RTL (``chan_pair`` keeps  test=derand_bound
+     takes no turn of its own and a full                  the lead in its state, ``chan_derand``     (passes; every stored
+     derandomizer drops a push that meets a               drops the push); section 3.3 now states    hit found at lead + G
+     pop                                                  them                                       + 1, no assertion)
+T2   Latency without contention is 7 cycles in  Minor     Open: the two sections count from          bench assertion
+     section 3.1 and 6 in section 13                      different edges; wording not yet aligned
+T3   G written as 184 in the search rules and   Minor     Open: wording                              --
+     the interface, though it follows D
+T4   D chosen for size also costs search        Minor     Noted; the cost (largest complete-burst    --
+     margin                                               offset 546 to 498 cycles) is not tested
+T5   ``ACQ_EN`` set during a memory test: the   Serious   Fixed in the RTL under the freeze: no      test=mbist_acq
+     channels recorded edges while the writer             edge is recorded while the test runs       (failed before the fix
+     was stopped, and their hits were written             (``tdc_core``); sections 8 and 9 state it  with 3,800 cycles
+     3,800 cycles after their trailing edges                                                         against 151)
+T6   A pending test request cannot be           Minor     Open: wording                              --
+     withdrawn, and two races are unstated
+T7   ``ro_rst_n`` during a test may clear read  Minor     Open: not tested                           --
+     registers that the test uses
+T8   A cleared readout pointer is seen by the   Minor     No harm found (the synchronous clear       test=reset_ro
+     core for one cycle before its clear                  follows); wording open
+T9   The interface counts overwrites from the   Minor     Open: wording                              --
+     search start, the specification from
+     eligibility
+T10  The written count used by a walk is not    Minor     Open: wording                              test=mbist (mutant 10
+     defined per trigger                                                                             kill exercises it)
+T11  Age saturation value and the observable    Minor     Open: wording                              test=stall
+     late boundary are not given
+T12  Same-cycle window writes, two-frame window Minor     Open: wording                              --
+     changes and HIT_LIMIT changes in a walk
+T13  Queue margin leaves out the wait behind a  Minor     Open: not tested                           --
+     trigger with another window
+T14  Gray-bus skew, functional case settings    Minor     Open; the Gray buses are judged by         signoff crossings
+     and shift-mode port budgets are unstated             sign-off's crossing check
+==== ========================================== ========= ========================================== ======================
+
+4 Surviving Mutants
+===================
+
+Sign-off's mutant draw left four survivors of 30 on the bench of run 15. The
+bench now answers three of them, and the fourth is equivalent to the design.
+The draw depends only on the RTL text, so the same mutants came back.
+
+=== ================================================ ==================================================
+No. Mutant                                           Answer
+=== ================================================ ==================================================
+10  ``trig_queue``: the eligible bit of slot 7 stuck  test=mbist: a second test ends just before coarse
+    at 0 in its write-count update                   count 0 with eight triggers over it; the eighth
+                                                     event then carried a pattern word
+18  ``cfg_regs``: ``pending`` never reset             Every run: the first SPI frame after a core reset
+                                                     must read zero (test=reset_core failed six times)
+27  ``win_search``: bit 9 of one bank's word          test=pulses: congested channels write hits about
+    inverted in the floor distance                   150 cycles late, just above the window floor
+29  ``chan_derand``: channel 0 entry 5 value never    Equivalent: an entry is read only once written, and
+    reset                                            the pair ignores it unless valid. A proof on
+                                                     ``chan_unit`` (sby, abc pdr, all inputs free)
+                                                     found the outputs equal; sign-off's own proof on
+                                                     the chip did not finish in its time
+=== ================================================ ==================================================
+
+With these tests the draw reads 29 of 30 and the control draw 20 of 20, and
+coverage 100% of lines and 99.7% of branches (``signoff run --only
+lock,design,bench,mutants,coverage`` on the bench before the review cases
+were added).
+
+5 Runs That Cover the Findings
 ==============================
 
 The port-B fault run of R10 is ``make check-mbist``. On the final netlist of

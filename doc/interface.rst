@@ -313,7 +313,9 @@ Triggers arriving from the request until the test ends are dropped, as in sectio
 5.1. The test then runs with ``STATUS.MBIST_BUSY`` set, stops the writer, and at the
 end sets ``MBIST_DONE``, sets ``MBIST_FAIL`` if any macro failed, and clears the
 buffer's record of written entries, so no test pattern is ever read out as a hit. A
-new request clears ``MBIST_DONE``, ``MBIST_FAIL`` and ``MBIST_RESULT``.
+new request clears ``MBIST_DONE``, ``MBIST_FAIL`` and ``MBIST_RESULT``. While the
+test runs, no edge is recorded, even if ``CTRL.ACQ_EN`` is written to 1 during the
+test, and an event whose window lies in the test carries no hits from that time.
 
 The hit-buffer banks are tested through their write port and their read port. The
 readout FIFO banks are tested through their write port only. Their read port is

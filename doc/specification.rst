@@ -168,6 +168,11 @@ one core cycle, whose trailing edge the interpolator does not report, or a
 trailing edge dropped by a full derandomizer, which also sets EDGE_LOST on the
 channel's next hit.
 
+The count rests on two points of the structure. ``chan_pair`` holds a
+pending lead in its own state, with no hit register of its own, so the lead
+takes no turn of its own ahead of the derandomizer's entries. ``chan_derand``
+drops a push while it is full, even when it pops in the same cycle.
+
 The channel's previous turn at the merge can come 2 cycles after the trailing
 edge. After it, each of the D - 1 hits ahead and then the new hit waits for
 one turn, which comes at most 24 cycles after the one before (section 3.2).
@@ -459,7 +464,11 @@ overwrites both FIFO macros, and events still waiting there would be lost.
 Triggers that arrive from the request until the end of the test are dropped.
 The test stops the writer and the search at least one cycle before the BIST
 enables change, as the macro requires, and clears the buffer's written count
-when it ends, so no pattern word is ever searched. The status and result bits
+when it ends, so no pattern word is ever searched. While the test runs the
+channels record no edge, even if ``CTRL.ACQ_EN`` is set during the test,
+because their hits could only wait for the stopped writer beyond the
+write-time bound of section 3.3. Events whose windows lie in the test
+therefore carry no hits from that time. The status and result bits
 are defined in Kivu-TDC Ports, Registers and Formats, section 9.
 
 9 Scan

@@ -188,11 +188,14 @@ module tdc_core #(
   logic [CHANNELS-1:0]       chan_hit_ready;
   logic [CHANNELS-1:0]       chan_idle;
 
+  // No edge is recorded while the memory test holds the writer, even if
+  // ACQ_EN is set during the test, so that no hit waits past the write-time
+  // bound (review row T5).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chan_enable <= '0;
     end else begin
-      chan_enable <= chan_en & {CHANNELS{acq_en}};
+      chan_enable <= chan_en & {CHANNELS{acq_en && !mbist_busy}};
     end
   end
 

@@ -156,6 +156,12 @@ reason = "scan flops and chains are inserted after synthesis and are idle with t
 
 # Lock-up latches hold the scan data for half a cycle where a chain passes
 # from one clock tree to the next
+# The cases of the second plan review, beside the main bench's twelve runs
+[[extra_bench]]
+top      = "kivu_tdc_tb"
+files    = ["model/kivu_model.sv", "tb/kivu_tdc_tb.sv"]
+plusargs = ["+test=derand_bound", "+test=mbist_acq"]
+
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]

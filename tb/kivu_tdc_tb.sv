@@ -948,7 +948,44 @@ module kivu_tdc_tb;
     wait_traffic_idle();
     wait_events(40000.0);
     expect_at_least("hits", model.hits_checked, 300);
+    congested_channels();
     finish_run();
+  endtask
+
+  // Two channels of each group send unpaired edges every other cycle, so
+  // their derandomizers stay full and their last hits are written about 150
+  // cycles after their leading edges, behind in-window hits of the other
+  // channels. The window floor is placed just below those leading edges, and
+  // bit 6 of their coarse times is set.
+  task automatic congested_channels();
+    longint      base;
+    int          hits_before;
+    int          burst_end;
+    logic [23:0] burst_mask;
+    burst_end  = 60;
+    burst_mask = 24'h0C30C3;
+    set_window(200, 100);
+    base = now_cycle() + 300;
+    while (model.coarse_of(base + burst_end - 5) % 128 != 96) begin
+      base++;
+    end
+    traffic(~burst_mask, base - 200, 600, 24, 1, 9, 60);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (burst_mask[c]) begin
+        for (longint n = base; n <= base + burst_end; n += 2) begin
+          add_pulse(c, n * 8 + 1, 3);
+        end
+        model.mark_lossy(c, base - 2, base + burst_end + 2);
+      end
+    end
+
+    // Window floor T - 200 - 184 one cycle above the first unpaired edge
+    hits_before = model.hits_checked;
+    wait_until_cycle(base + 1 + 200 + 184 - 8);
+    send_triggers(1);
+    wait_traffic_idle();
+    wait_events(40000.0);
+    expect_at_least("hits behind the congested channels", model.hits_checked - hits_before, 50);
   endtask
 
   // Largest window at full rate through a coarse-count rollover
@@ -1255,6 +1292,8 @@ module kivu_tdc_tb;
   // Memory test behind a full readout FIFO
   task automatic run_mbist();
     longint start;
+    longint zero;
+    int     request_lead;
     int     value;
     startup();
     model.allow_lost = 1'b1;
@@ -1305,19 +1344,41 @@ module kivu_tdc_tb;
     wait_traffic_idle();
     wait_events(20000.0);
 
-    // A second request clears the result
+    // A second request clears the result. It is timed to end shortly before
+    // coarse count 0, and acquisition is enabled again while it runs. Hits
+    // at one in four cycles follow, and eight triggers with a window over
+    // coarse count 0 wait behind one another. Every walk must stop at the
+    // oldest entry written since the test, ahead of the zero words that the
+    // test leaves in the banks.
+    set_window(1023, 255);
+
+    // The test ends 5,522 cycles after the request frame is started, which
+    // covers the frame, the 5,120-cycle march and entry and exit
+    request_lead = 5522;
+    zero = model.r2_cycle + ((epoch_cycle() + request_lead + 200) / 8192 + 1) * 8192;
+    wait_until_cycle(zero - 25 - request_lead);
     spi_write(ADDR_CTRL, 24'h000006);
     spi_read(ADDR_STATUS, value, 24'h000000, 24'h00000C);
+    spi_write(ADDR_CTRL, 24'h000003);
+    for (int c = 0; c < CHANNELS; c++) begin
+      traffic(24'(1) << c, zero + 150 + 4 * c, 1000 - 4 * c, 96, 0, 9, 60);
+    end
+
+    // Eight triggers, the last queued one waiting eligible behind the first walk
+    wait_until_cycle(zero + 50);
+    model.mbist_finished($realtime);
+    wait_until_cycle(zero + 1000 - 8);
+    send_triggers(8);
+    wait_traffic_idle();
+    wait_events(40000.0);
     for (int k = 0; k < 200; k++) begin
       spi_read(ADDR_STATUS, value);
       if ((value & 4) != 0) begin
         break;
       end
     end
-    model.mbist_finished($realtime);
     spi_read(ADDR_STATUS, value, 24'h000074);
     spi_read(ADDR_MBIST, value, 24'h000000);
-    spi_write(ADDR_CTRL, 24'h000003);
     expect_at_least("headers with HDR_LOST", model.lost_headers, 1);
     finish_run();
   endtask
@@ -1482,6 +1543,8 @@ module kivu_tdc_tb;
     finish_run();
   endtask
 
+  `include "review_cases.svh"
+
   // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
@@ -1567,6 +1630,8 @@ module kivu_tdc_tb;
       "reset_core": run_reset(1);
       "reset_ro":   run_reset(2);
       "reset_both": run_reset(3);
+      "derand_bound": run_derand_bound();
+      "mbist_acq":  run_mbist_acq();
       default: begin
         $display("ERROR unknown test %s", test);
         $display("BENCH FAIL");
