@@ -9,6 +9,7 @@ module scan_tb;
 
   localparam int  CHAINS       = 3;
   localparam real SHIFT_PERIOD = 50.0;
+  localparam int  FLUSH_BITS   = 64;
 
   logic        core_clk = 1'b0;
   logic [2:0]  scan_in  = '0;
@@ -45,7 +46,8 @@ module scan_tb;
   // ---------------------------------------------------------------------------
   // Pattern
   // ---------------------------------------------------------------------------
-  // A maximal-length 32-bit Galois LFSR, seeded differently for each chain
+  // A flush pattern (0011 repeated) for the first FLUSH_BITS bits, then a
+  // maximal-length 32-bit Galois LFSR, seeded differently for each chain
   function automatic logic [31:0] lfsr_step(logic [31:0] state);
     return {1'b0, state[31:1]} ^ (state[0] ? 32'hA3000000 : 32'h0);
   endfunction
@@ -62,7 +64,7 @@ module scan_tb;
     logic expected;
     logic [CHAINS-1:0] stream [];
 
-    compare_bits = 256;
+    compare_bits = FLUSH_BITS + 256;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain])) begin
         $display("scan_tb: FAIL, no +length%0d", chain);
@@ -86,7 +88,7 @@ module scan_tb;
       logic [31:0] state = 32'h1 + 32'h9E3779B9 * (chain + 1);
       for (int t = 0; t < cycles; t++) begin
         state = lfsr_step(state);
-        stream[t][chain] = state[0];
+        stream[t][chain] = (t < FLUSH_BITS) ? t[1] : state[0];
       end
     end
 
