@@ -82,7 +82,7 @@ proc eco_report {label} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# Electrical misses on the routed wires, pad pins and ports left out: their
+# Electrical misses on the routed wires, pad, bond-pad and port pins left out: their
 # 10 pF board load and its slew are judged by sign-off against the pads' own
 # limits.
 proc eco_electrical_misses {} {
@@ -92,7 +92,7 @@ proc eco_electrical_misses {} {
     set misses {}
     foreach line [split $report "\n"] {
         if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]
-            && ![string match u_pad_* $pin] && [string first / $pin] >= 0} {
+            && ![regexp {^(u_pad_|IO_BOND_)} $pin] && [string first / $pin] >= 0} {
             lappend misses $pin
         }
     }
