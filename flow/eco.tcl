@@ -82,8 +82,8 @@ proc eco_report {label} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# Electrical misses on the routed wires, pad, bond-pad and port pins left out: their
-# 10 pF board load and its slew are judged by sign-off against the pads' own
+# Electrical misses on the routed wires. Pad, bond-pad and port pins are left
+# out, since sign-off judges their 10 pF board load against the pads' own
 # limits.
 proc eco_electrical_misses {} {
     sta::with_output_to_variable report {
