@@ -13,7 +13,7 @@ CHECK_PYTHON  ?= $(PYTHON_EXE)
         check-clock-tree check-clock-tree-bad check-cells check-cells-bad \
         check-tm2 check-tm2-bad check-antenna check-antenna-bad \
         check-reset-x check-reset-x-bad check-mbist check-mbist-bad \
-        check-layers check-layers-bad report-hold-buffers
+        check-layers check-layers-bad report-hold-buffers report-setup-paths
 
 checks: check-clock-tree check-cells check-tm2 check-layers check-reset-x check-mbist check-antenna
 
@@ -226,3 +226,15 @@ report-hold-buffers:
 	HOLD_DB=$(HOLD_DB) FLOW_HOME=$(CHECK_FLOW) $(CHECK_OPENROAD) scripts/hold_buffers.tcl \
 	    > $(CHECK_WORK)/hold/report.log 2>&1 || { grep '^hold-buffers\|^Error' $(CHECK_WORK)/hold/report.log; exit 1; }
 	grep '^hold-buffers' $(CHECK_WORK)/hold/report.log
+
+# ==============================================================================
+# Ten worst setup paths at slow by group (a report)
+# ==============================================================================
+SETUP_DB   ?= $(CHECK_RESULTS)/6_final.odb
+SETUP_SPEF ?= build/signoff/full/parasitics/slow_1p08V_125C.spef
+
+report-setup-paths:
+	mkdir -p $(CHECK_WORK)/setup
+	SETUP_DB=$(SETUP_DB) SETUP_SPEF=$(SETUP_SPEF) $(CHECK_OPENROAD) scripts/setup_paths.tcl \
+	    > $(CHECK_WORK)/setup/report.log 2>&1 || { grep '^setup-paths\|^Error' $(CHECK_WORK)/setup/report.log; exit 1; }
+	grep '^setup-paths' $(CHECK_WORK)/setup/report.log
