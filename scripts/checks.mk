@@ -161,14 +161,18 @@ check-antenna-bad:
 SIM_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 SIM_WORK     = $(CHECK_WORK)/sim
 SIM_RUN      = python3 scripts/netlist_sim.py --netlist $(SIM_WORK)/netlist.v
-SIM_COPY     = mkdir -p $(SIM_WORK) && cp $(SIM_NETLIST) $(SIM_WORK)/netlist.v
 
-check-reset-x:
-	$(SIM_COPY)
+# One copy of the netlist for every simulation of a make run: the checks may
+# run side by side, and a copy made by each raced the others' reads.
+.PHONY: sim-netlist
+sim-netlist:
+	mkdir -p $(SIM_WORK)
+	cp $(SIM_NETLIST) $(SIM_WORK)/netlist.v
+
+check-reset-x: sim-netlist
 	$(SIM_RUN) --name reset-x --bench tests/reset_x/reset_x_tb.sv --work $(SIM_WORK)/reset_x
 
-check-reset-x-bad:
-	$(SIM_COPY)
+check-reset-x-bad: sim-netlist
 	$(SIM_RUN) --name reset-x-bad --bench tests/reset_x/reset_x_tb.sv --work $(SIM_WORK)/reset_x_bad \
 	    --edit tests/cases/reset_x_ro_port/edit.py --expect-fail "unknown outputs after reset"
 
@@ -178,16 +182,14 @@ check-reset-x-bad:
 MBIST_FAULT    ?= hb2:300:17
 MBIST_RF_FAULT ?= rf1:200:9
 
-check-mbist:
-	$(SIM_COPY)
+check-mbist: sim-netlist
 	$(SIM_RUN) --name mbist --bench tests/mbist/mbist_tb.sv --work $(SIM_WORK)/mbist
 	$(SIM_RUN) --name mbist-fault --bench tests/mbist/mbist_tb.sv --work $(SIM_WORK)/mbist_fault \
 	    --fault $(MBIST_FAULT) --plusarg expect=04
 	$(SIM_RUN) --name mbist-rf-fault --bench tests/mbist/mbist_tb.sv --work $(SIM_WORK)/mbist_rf_fault \
 	    --fault $(MBIST_RF_FAULT) --plusarg expect=20
 
-check-mbist-bad:
-	$(SIM_COPY)
+check-mbist-bad: sim-netlist
 	$(SIM_RUN) --name mbist-bad --bench tests/mbist/mbist_tb.sv --work $(SIM_WORK)/mbist_bad \
 	    --fault $(MBIST_FAULT) --expect-fail "MBIST_FAIL is 1"
 
