@@ -149,22 +149,22 @@ Sign-off's mutant draw left four survivors of 30 on the bench of run 15. The
 bench now answers three of them, and the fourth is equivalent to the design.
 The draw depends only on the RTL text, so the same mutants came back.
 
-=== ================================================ ==================================================
-No. Mutant                                           Answer
-=== ================================================ ==================================================
-10  ``trig_queue``: the eligible bit of slot 7 stuck  test=mbist: a second test ends just before coarse
-    at 0 in its write-count update                   count 0 with eight triggers over it; the eighth
-                                                     event then carried a pattern word
-18  ``cfg_regs``: ``pending`` never reset             Every run: the first SPI frame after a core reset
-                                                     must read zero (test=reset_core failed six times)
-27  ``win_search``: bit 9 of one bank's word          test=pulses: congested channels write hits about
-    inverted in the floor distance                   150 cycles late, just above the window floor
-29  ``chan_derand``: channel 0 entry 5 value never    Equivalent: an entry is read only once written, and
-    reset                                            the pair ignores it unless valid. A proof on
-                                                     ``chan_unit`` (sby, abc pdr, all inputs free)
-                                                     found the outputs equal; sign-off's own proof on
-                                                     the chip did not finish in its time
-=== ================================================ ==================================================
+=== ============================================ ====================================================
+No. Mutant                                       Answer
+=== ============================================ ====================================================
+10  ``trig_queue``: the eligible bit of slot 7   test=mbist: a second test ends just before coarse
+    stuck at 0 in its write-count update         count 0 with eight triggers over it; the eighth
+                                                 event then carried a pattern word
+18  ``cfg_regs``: ``pending`` never reset        Every run: the first SPI frame after a core reset
+                                                 must read zero (test=reset_core failed six times)
+27  ``win_search``: bit 9 of one bank's word     test=pulses: congested channels write hits about
+    inverted in the floor distance               150 cycles late, just above the window floor
+29  ``chan_derand``: channel 0 entry 5 value     Equivalent: an entry is read only once written, and
+    never reset                                  the pair ignores it unless valid. A proof on
+                                                 ``chan_unit`` (sby, abc pdr, all inputs free)
+                                                 found the outputs equal; sign-off's own proof on
+                                                 the chip did not finish in its time
+=== ============================================ ====================================================
 
 With these tests the draw reads 29 of 30 and the control draw 20 of 20, and
 coverage 100% of lines and 99.7% of branches (``signoff run --only
@@ -175,16 +175,15 @@ were added).
 ==============================
 
 The port-B fault run of R10 is ``make check-mbist``. On the final netlist of
-run 15 it found a stuck bit in word 300 of hb_bank2 (MBIST_RESULT 0x04) and
-passed with no fault. S6's capture timing is judged in the shift mode of
-sign-off. Run 10 showed 25 shift-mode hold misses on synchronizer first
-stages, which the functional repair could not see; the flow now repairs
-shift-mode hold after each functional repair and in its ECO stage
-(``flow/shift_hold.tcl``). Sign-off of run 15 reads every register path in
-shift mode as met, and one port path (``ro_rst_n`` to its core-side
-synchronizer) 0.011 ns short, which stands in the open items. R7's macro
-clock pins are balanced against their read registers by
-``flow/clock_balance.tcl``: on run 15 ``make check-clock-tree`` reads at
-most 0.117 ns between a hit-buffer clock pin and its read registers at the
-slow corner, and the flow's clock report of the run-11 tree reads at most
-0.128 ns for the readout-FIFO banks, which that check does not cover.
+run 18 it found a stuck bit in word 300 of hb_bank2 (MBIST_RESULT 0x04), a
+stuck bit in port-A word 200 of rf_bank1 (0x20), and passed with no fault.
+S6's capture timing is judged in the shift mode of sign-off. Run 10 showed 25
+shift-mode hold misses on synchronizer first stages, which the functional
+repair could not see. The flow now repairs shift-mode hold after each
+functional repair and in every round of its ECO stage
+(``flow/shift_hold.tcl``), with delay cells on port paths, and sign-off of
+run 18 reads shift hold at +0.109 ns. R7's macro clock pins are balanced
+against their read registers by ``flow/clock_balance.tcl``. On run 18
+``make check-clock-tree`` reads at most 0.085 ns between a hit-buffer clock
+pin and its read registers at the slow corner. The readout-FIFO banks are not
+covered by that check.

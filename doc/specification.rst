@@ -17,7 +17,7 @@ through a readout FIFO to a 16-bit valid/ready port on the 40 MHz readout
 clock. Configuration is over SPI.
 
 The chip is one flat level, ``kivu_tdc``, which holds the pad ring, the
-interpolator (``u_interp``) and the core (``u_core``). It has about 31,000
+interpolator (``u_interp``) and the core (``u_core``). It has about 38,000
 placed cells, six SRAM macros and the interpolator block. The behaviour at the
 ports and registers is defined in Kivu-TDC Ports, Registers and Formats. This
 document derives the sizes, margins and budgets behind it.
@@ -565,26 +565,25 @@ about 1.6 mm2. Decap of at least 8% of the row area is then about 0.13 mm2,
 and cells and decap together were expected to fill about 45% of the rows,
 which leaves room for hold padding, clock buffers and spare cells.
 
-The layout of record is run 15, whose database holds the floorplan,
-placement and routing of run 11 with the ECO stage of run 15 applied. Its
-figures are given in the table below. Figures marked (est.) rest on the SRAM
+The layout of record is run 18, built by ``make signoff`` from a clean
+checkout. Its figures are given in the table below. Figures marked (est.) rest on the SRAM
 abstract or on a model of the typical corner alone, and are estimates.
 
 ============================ ================================================= ======
 Item                         Value                                             Run
 ============================ ================================================= ======
-Die                          2,465 x 2,560 um, 6.310 mm2                       15
-Core                         1,704.5 x 1,795.5 um, 3.060 mm2, lower left       15
+Die                          2,465 x 2,560 um, 6.310 mm2                       18
+Core                         1,704.5 x 1,795.5 um, 3.060 mm2, lower left       18
                              corner at (380.2, 381.8) um
-Standard-cell rows           635 rows, 1.438 mm2                               15
-Macro area                   1,064,133 um2, from the abstracts (est.)          15
-Starting utilization         52.49%, with 542,402 um2 of cells (est.)          15
-Final utilization            58.2%, with 717,178 um2 of placed cells (est.)    15
-Decap                        14,554 cells, 167,870 um2, 11.67% of the rows     15
-Placed cells and decap       61.5% of the rows                                 15
+Standard-cell rows           1.438 mm2                                         18
+Macro area                   1,064,133 um2, from the abstracts (est.)          18
+Starting utilization         52.52%, with 543,333 um2 of cells (est.)          18
+Final utilization            58.3%, with 721,449 um2 of placed cells (est.)    18
+Decap                        14,500 cells, 166,934 um2, 11.61% of the rows     18
+Placed cells and decap       61.8% of the rows                                 18
 ============================ ================================================= ======
 
-The rows cover 1.438 mm2, and cells and decap fill 61.5% of them against the
+The rows cover 1.438 mm2, and cells and decap fill 61.8% of them against the
 planned 45%, because the layout has about a fifth more cells than planned
 (section 11.3).
 
@@ -617,7 +616,7 @@ bank, 350 to 380 um either side of that line, so the search loop spans about
 760 um. The array is 2 x 685.5 um wide and, with its outer halos, about 720 um
 tall, which fits the north half of the core.
 
-The macros of run 15 are placed as listed below, in die coordinates from the
+The macros of run 18 are placed as listed below, in die coordinates from the
 southwest corner.
 
 =================== =========== ====================== ======================
@@ -644,55 +643,50 @@ leave room, so the read buses and the merge tree route around them.
 11.3 Cell count
 ---------------
 
-The plan estimated about 31,000 placed cells. The layout of run 15 has
-37,094 placed cells, with ``DERAND_DEPTH`` at 6, the top of its range
-(section 3.3). This is the count of the flow's final report and of the
-sign-off placement figures: every standard cell, with the antenna diodes,
-spares and ties, but without decap, fill, the pad ring and the macros. Its
-area is 717,178 um2.
+The plan estimated about 31,000 placed cells. The layout of record (run 18)
+has 37,977 placed cells, with ``DERAND_DEPTH`` at 6, the top of its range
+(section 3.3), so the planned size is corrected to about 38,000. This is the
+count of the flow's final report and of the sign-off placement figures: every
+standard cell, with the antenna diodes, spares and ties, but without decap,
+fill, the pad ring and the macros. Its area is 721,449 um2.
 
-The breakdown by origin below was counted on the final database of run 15 by
-the cell breakdown script, which puts every instance in exactly one class.
+The breakdown by origin below was counted on the final database of run 18 by
+``scripts/cell_breakdown.tcl``, which puts every instance in exactly one
+class.
 
 ========================================== ======= ==========
 Class                                      Cells   Area, um2
 ========================================== ======= ==========
-Synthesized logic (5,670 flip-flops)       24,654  526,813
-Scan lock-up latches                       3       87
-Clock tree buffers                         1,698   77,021
-Clock balance buffers and delay stages     249     3,578
-Clock tree dummy loads                     653     7,894
+Synthesized logic (5,670 flip-flops)       24,777  527,684
+Scan lock-up latches                       2       58
+Clock tree buffers                         1,718   77,928
+Clock balance buffers and delay stages     218     3,121
+Clock tree dummy loads                     642     7,581
 Repair buffers on clock nets               3       136
 Clock gates                                149     4,596
-Design repair buffers                      4,896   39,788
-Setup repair buffers                       12      98
-Hold buffers, both modes                   2,234   36,393
+Design repair buffers                      4,887   39,672
+Setup repair buffers                       10      123
+Hold buffers, both modes                   2,143   34,962
 Spare cells, ties included                 720     7,969
-Tie cells                                  1,588   11,525
-Antenna diodes at the interpolator edge    144     784
-Antenna diodes from the router's repair    91      495
-Placed cells                               37,094  717,178
+Tie cells                                  1,587   11,518
+Antenna diodes at the macro edges          1,040   5,661
+Antenna diodes from the router's repair    81      441
+Placed cells                               37,977  721,449
 ========================================== ======= ==========
 
-The same database holds 14,554 decap cells and 157,306 fill cells, which the
+The same database holds 14,500 decap cells and 156,414 fill cells, which the
 placed count leaves out, and no tap cells, because the kit needs none. The
 pad ring adds 353 instances (72 pads, 72 bond pads, 209 pad fillers and
 corners) and the macros seven.
 
-Sign-off counts 24,803 cells in the synthesized netlist with buffers and ties
-aside (run 15). They reach the layout unchanged in number, as the
-synthesized logic and the clock gates of the table. The other 12,291 cells
-are added by the flow. Design repair gives 4,896, of which 3,665 come from
-timing-driven global placement. The clock tree adds 2,603 cells besides the
-gates, hold repair 2,234, tie cells 1,588 (one for each tied pin) and the
-spare clusters 720.
-
 The names of the hold buffers do not carry their mode, so the split comes
-from the logs. Functional repair inserted 707 buffers at the clock tree and
-55 at global routing (run 11), and none in the ECO stage (run 15), which is
-762 in all. Shift-mode repair inserted 1,286 and 185 (run 11) and 1 (run 15),
-which is 1,472. The sum equals the 2,234 hold buffers of the database, so
-none was removed afterwards.
+from the logs of run 18. Functional repair inserted 774 buffers after the
+clock tree, 9 and 68 at global routing and 1 in the ECO stage, which is 852.
+Shift-mode repair inserted 1,047, 228 and 2, which is 1,277, and 14 delay
+cells went on shift-mode port paths. The sum equals the 2,143 hold buffers of
+the database. Most shift-mode buffers sit on scan data inputs between
+registers whose clocks differ by 0.3 to 0.6 ns (``make
+report-hold-buffers``), so tree skew, not logic, causes them.
 
 12 Clock Tree and Power Grid
 ============================
@@ -725,31 +719,31 @@ sit on the derandomizer entries and on idle units. The ``ro_clk`` tree is
 small and stays in the east half, and the ``spi_sck`` tree serves only the SPI
 shift register and bit counter.
 
-The tree of run 15 holds 1,698 buffers (``sg13g2_buf_16``) from the tree
-builder, 249 balance buffers and delay stages and 653 dummy loads. Design
-repair added two buffers to the net from the ``core_clk`` pad to the root of
-its tree and one to the ``spi_sck`` pad's net. The 149 clock gates are 144 on
-the derandomizer entries, four on the hit buffer's read registers and one in
-the readout FIFO for the memory test. Its figures over 5,303 registers, ten
-macro clock pins and the interpolator are given below, on the routed layout
-with the parasitics that sign-off extracted.
+The tree of run 18 holds 1,718 buffers (``sg13g2_buf_16``) from the tree
+builder, 218 balance buffers and delay stages and 642 dummy loads. Design
+repair added three buffers on clock nets from the pads to the roots of their
+trees. The 149 clock gates are 144 on the derandomizer entries, four on the
+hit buffer's read registers and one in the readout FIFO for the memory test.
+Its figures over 5,302 registers, ten macro clock pins and the interpolator
+are given below, on the routed layout with the parasitics that sign-off
+extracted (``make check-clock-tree``).
 
 =========== ================== ========= =====================================
 Corner      Insertion from     Skew      Hit-buffer clock pin to its read
             the pad                      registers, worst
 =========== ================== ========= =====================================
-Slow        2.913 ns           0.415 ns  0.117 ns (``hb_bank1``)
-Typical     1.925 ns           0.293 ns  0.065 ns (``hb_bank1``)
-Fast        1.374 ns           0.242 ns  0.046 ns (``hb_bank1``)
+Slow        2.906 ns           0.521 ns  0.085 ns (``hb_bank0``)
+Typical     1.914 ns           0.335 ns  0.052 ns (``hb_bank3``)
+Fast        1.357 ns           0.243 ns  0.025 ns (``hb_bank3``)
 Limit       3.5 ns             0.6 ns    0.15 ns
 =========== ================== ========= =====================================
 
-The slow-corner insertion is 0.087 ns under the planned 3.0 ns. The
-readout-FIFO banks were at most 0.128 ns from their read registers in the
-flow's clock report of run 11, whose tree run 15 keeps. The worst clock slew
-is 38.3 ps against 150 ps, judged at the typical corner alone (run 15, est.).
-The clock takes 25.2 mW of the 60.3 mW drawn on the sustained workload at the
-typical corner (run 15, est.).
+The slow-corner insertion is 0.094 ns under the planned 3.0 ns. The skew of
+0.521 ns runs from the clock pin of ``hb_bank3`` (2.385 ns) to a readout-FIFO
+pointer register (2.906 ns), and leaves 0.079 ns of the limit. The worst
+clock slew is 54.7 ps against 150 ps, judged at the typical corner alone
+(run 18, est.). The clock takes 24.6 mW of the 59.8 mW drawn on the
+sustained workload at the typical corner (run 18, est.).
 
 12.2 Power grid
 ---------------
@@ -769,10 +763,10 @@ Decap covers at least 8% of the row area and is spread across the core.
 Tied-off spare-cell clusters lie on a grid whose pitch of at most 280 um keeps
 every logic cell within 200 um of one.
 
-The grid of run 15 is listed below.
+The grid of run 18 is listed below.
 
 ============================ ==================================================
-Part                         Run 15
+Part                         Run 18
 ============================ ==================================================
 Core ring                    TopMetal1 and TopMetal2, 10 um wide, 6 um apart,
                              4.5 um outside the core
@@ -790,14 +784,14 @@ Its figures are given in the table below.
 ============================================ ================================ ======
 Figure                                       Value                            Run
 ============================================ ================================ ======
-Narrowest gap beside a wide TopMetal2 line   5.00 um                          15
-Static drop on VDD                           0.47% (5.58 mV) (est.)           15
-Static drop on VSS                           0.40% (4.77 mV) (est.)           15
-Decap, share of the rows                     11.67%, no 200 um window         15
-                                             without decap
-Spare clusters                               72 of 10 cells on an 8 x 9       15
+Narrowest gap beside a wide TopMetal2 line   5.00 um                          18
+Static drop on VDD                           0.41% (4.97 mV) (est.)           18
+Static drop on VSS                           0.39% (4.74 mV) (est.)           18
+Decap, share of the rows                     11.61%, 10 of 4,200 windows      18
+                                             of 200 um without decap
+Spare clusters                               72 of 10 cells on an 8 x 9       18
                                              grid, farthest logic cell
-                                             149.1 um away
+                                             145.2 um away
 ============================================ ================================ ======
 
 The drop was taken at the power of the sustained workload at the typical
@@ -841,19 +835,21 @@ The budgets are summarized in the table below with the run that measures each.
 ===================================== ===================== ============================ =========================
 Item                                  Limit                 Planned                      Measured
 ===================================== ===================== ============================ =========================
-SRAM clock to read register           8.245 ns              7.47 ns, 0.78 ns left        met, run 10
-Search loop                           8.245 ns              4.8 ns before hold padding   +0.76 ns placed, run 02;
-                                                                                         setup miss, run 10
-Interpolator to capture register      5.245 ns after launch about 5 ns left              met, run 10
+SRAM clock to read register           8.245 ns              7.47 ns, 0.78 ns left        met, run 18
+Search loop                           8.245 ns              4.8 ns before hold padding   +0.305 ns, run 18 (worst
+                                                                                         path of the chip)
+Interpolator to capture register      5.245 ns after launch about 5 ns left              met, run 18
 Trailing edge to write, no contention 9 cycles              7 cycles                     6, bench assertion
-Trailing edge to write, under load    G - W = 151 cycles    L = 151 cycles               bench assertion
+Trailing edge to write, under load    G - W = 151 cycles    L = 151 cycles               bench assertion,
+                                                                                         test=derand_bound
 Merge throughput per channel          4,900 khits/s         4,902 khits/s                4,901, test=workload
-Readout output valid                  12 ns at the pad      about 8 ns                   met, run 10, budget
+Readout output valid                  12 ns at the pad      about 8 ns                   met, run 18, budget
                                                                                          from mean arrival
-Core clock skew                       0.6 ns                                             0.515 ns, run 10
-Core clock insertion from the pad     3.5 ns                3.0 ns                       3.052 ns, run 10
-Macro pin to read register skew       0.15 ns                                            0.138 ns (hit buffer),
-                                                                                         run 10
-Static IR drop per rail at peak       1.6%                                               0.40%, run 10
-Placed cells                          62,000                about 31,000                 35,365, run 10
+Core clock skew                       0.6 ns                                             0.521 ns, run 18
+Core clock insertion from the pad     3.5 ns                3.0 ns                       2.906 ns, run 18
+Macro pin to read register skew       0.15 ns                                            0.085 ns (hit buffer),
+                                                                                         run 18
+Static IR drop per rail at peak       1.6%                                               0.41%, run 18 (est.)
+Placed cells                          62,000                about 38,000 (31,000 at      37,977, run 18
+                                                            first)
 ===================================== ===================== ============================ =========================

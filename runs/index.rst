@@ -27,12 +27,18 @@ Run  Record                     Stage         WNS, ns  TNS    Hold, ns Overflow 
 11   11_repair_margins.rst      final,        +0.20    0      -0.28    0        --    --     1,781,109
                                 sign-off                       (shift,
                                 timing                         ports)
-12   12_eco_full_reroute.rst    ECO, sign-off met     0      met      --       --    --     --
+12   12_eco_full_reroute.rst    ECO, sign-off met      0      met      --       --    --     --
                                 (stopped)
 13   13_clean_make.rst          ECO from a    --       --     --       --       --    --     --
                                 clean make
-14   14_eco_incremental.rst     ECO, sign-off met     0      -0.007   --       --    --     1,781,294
+14   14_eco_incremental.rst     ECO, sign-off met      0      -0.007   --       --    --     1,781,294
                                 (stopped)                      (shift)
-15   15_layout_of_record.rst    ECO, sign-off met     0      -0.011   0        --    --     --
+15   15_layout_of_record.rst    ECO, sign-off met      0      -0.011   0        --    --     --
                                 in two parts                   (shift)
+16   16_register_pull.rst       global route  +0.10    0      +0.15    0        --    --     --
+17   17_eco_rounds.rst          ECO in        +0.43    0      +0.10    --       0     --     --
+                                rounds, run
+                                11's routes
+18   18_make_signoff.rst        make signoff, +0.305   0      +0.109   0        0     37,977 1,785,582
+                                sign-off
 ==== ========================== ============= ======== ====== ======== ======== ===== ====== ===========
