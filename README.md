@@ -18,7 +18,12 @@ the lower metals hidden), drawn by `make flow-final-image`
 
 ## Status
 
-@@VERDICT@@
+The design is **not signed off**. Run 18's own sign-off (`make signoff`,
+commit 9274f36) ended FAIL only on three rows of `signoff/pending` whose
+items it closed (shift hold, SRAM pin slew, SRAM pin load), with the
+`tool:` row of the top layer open. A second full run with `--record` on the
+same layout, reading the list as it now stands, had not ended when this was
+written.
 
 The layout of record is run 18, built by `make signoff` in a clean clone of
 commit 6233eb5 with its own build folder: every stage from synthesis through
@@ -61,15 +66,13 @@ edges against the bound of 151 when `ACQ_EN` was set during a test.
 | Antennas (router's checker) | none | none | 18, signoff antenna | met |
 | Antennas, stricter deck (ratio 220) | none over | none over | 18, `make check-antenna` | met |
 | LVS | clean | clean (24 of 24 items) on the filled layout | 18, signoff lvs | met |
-| DRC on the merged, filled GDS | clean | @@DRC@@ | 18, signoff drc | @@DRCSTATE@@ |
+| DRC on the merged, filled GDS | clean | no marker in the density, front-end, well and back-end decks (`signoff run --release`, which leaves the extra rules out); the extra rules still running | 18, signoff drc | open until the extra rules end |
 | Signals on Metal1 to Metal5 | no net above | no signal or clock wire or via above Metal5 (sign-off's check counts the 56 bond pads: `tool:` row) | 18, `make check-layers` | met by the own check |
 | Scan chains | 3, about equal | 3 x 1,890 flops; flush and random patterns shift through on the final netlist | 18, `make signoff-scan-sim` | met |
 | Memory test on the final netlist, one fault per macro kind | reports the fault | 0x00 clean, 0x04 for hb_bank2 port B, 0x20 for rf_bank1 port A | 18, `make check-mbist` | met |
 | No unknown output after reset (four-state) | none | none over 800 ns (run alone; the run inside `make signoff` failed to compile, see below) | 18, `make check-reset-x` | met |
 | Mutants, general and control draws | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor 29 proved equivalent, `make formal-mutant29`) | 18, signoff mutants | met |
 | Coverage | 90% | 100% of lines, 99.7% of branches | 18, signoff coverage | met |
-
-@@OTHERS@@
 
 What is closed: the specification, interface and review tables; the RTL with
 `DERAND_DEPTH` = 6 and its freeze; the bench, the review cases and the
@@ -85,8 +88,6 @@ reorder by clock leaf after the tree was not tried). The reset-x check failed
 inside the run only because two simulations copied the netlist to one file
 side by side; commit 9274f36 fixes the copy, and the check passed alone on
 the same netlist.
-
-@@RELEASE@@
 
 ## Documents
 
