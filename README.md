@@ -98,7 +98,7 @@ the same netlist.
 | `doc/integration.rst` | Pad order, board timing, supplies, resets, test access, what the interpolator's layout must bring, known limitations |
 | `doc/design_review.rst` | Review findings, surviving mutants, and the test or run that covers each |
 | `runs/index.rst` | Table of runs and a record of each run that decided something |
-| `runs/signoff.csv` | Sign-off's recorded figures of the layout of record |
+| `runs/signoff.csv` | Sign-off's recorded figures of the layout of record, written by `signoff run --record` |
 
 ## Tools
 
