@@ -18,12 +18,21 @@ the lower metals hidden), drawn by `make flow-final-image`
 
 ## Status
 
-The design is **not signed off**. Run 18's own sign-off (`make signoff`,
-commit 9274f36) ended FAIL only on three rows of `signoff/pending` whose
-items it closed (shift hold, SRAM pin slew, SRAM pin load), with the
-`tool:` row of the top layer open. A second full run with `--record` on the
-same layout, reading the list as it now stands, had not ended when this was
-written.
+The design is **not signed off**. Run 18's own sign-off, the `signoff run
+--record` inside `make signoff` (commit 9274f36), ended `SIGNOFF FAIL` with
+24 checks passed. The four checks that failed (electrical, slack, drc,
+record) failed only because a row of `signoff/pending` had nothing left to
+fail under it: the run closed shift hold, the SRAM pin slew and load, the
+density windows (every DRC deck, the extra rules included, found no marker
+but the 830 Pad.fR markers that sign-off notes and does not count) and the
+record. The rows were removed in commit 7d32e23. The only item that stays
+open at sign-off is the top-layer row, whose reason starts with `tool:`.
+A second full run on the same layout, reading the list as it now stands
+(`signoff run --record`, output `build/signoff/record`), was still in its
+extra DRC rules when this was written. A run of every check but the slow
+ones (DRC, LVS, gate simulation, mutants, coverage, equivalence, crossings)
+with `--record` gave `SIGNOFF PARTIAL`, 19 passed, open: routing (the
+`tool:` row), and wrote `runs/signoff.csv`.
 
 The layout of record is run 18, built by `make signoff` in a clean clone of
 commit 6233eb5 with its own build folder: every stage from synthesis through
@@ -66,7 +75,7 @@ edges against the bound of 151 when `ACQ_EN` was set during a test.
 | Antennas (router's checker) | none | none | 18, signoff antenna | met |
 | Antennas, stricter deck (ratio 220) | none over | none over | 18, `make check-antenna` | met |
 | LVS | clean | clean (24 of 24 items) on the filled layout | 18, signoff lvs | met |
-| DRC on the merged, filled GDS | clean | no marker in the density, front-end, well and back-end decks (`signoff run --release`, which leaves the extra rules out); the extra rules still running | 18, signoff drc | open until the extra rules end |
+| DRC on the merged, filled GDS | clean | no marker in the density, front-end, well, back-end and extra-rule decks (830 Pad.fR markers where the kit's bond pad meets its I/O cell, noted and not counted by sign-off) | 18, signoff drc | met |
 | Signals on Metal1 to Metal5 | no net above | no signal or clock wire or via above Metal5 (sign-off's check counts the 56 bond pads: `tool:` row) | 18, `make check-layers` | met by the own check |
 | Scan chains | 3, about equal | 3 x 1,890 flops; flush and random patterns shift through on the final netlist | 18, `make signoff-scan-sim` | met |
 | Memory test on the final netlist, one fault per macro kind | reports the fault | 0x00 clean, 0x04 for hb_bank2 port B, 0x20 for rf_bank1 port A | 18, `make check-mbist` | met |
