@@ -42,11 +42,18 @@ Sign-off (``signoff run --record``, the make's own run)::
     FAIL  electrical  nothing fails under kivu_tdc:electrical:slew/* and
                       capacitance/*: remove the rows
     FAIL  slack       nothing fails under kivu_tdc:slack:hold/shift/*: remove the row
+    FAIL  drc         nothing fails under kivu_tdc:drc:*: remove the row (6425 s,
+                      extra rules included; 830 Pad.fR markers noted, not counted)
+    FAIL  record      nothing fails under kivu_tdc:record:*: remove the row;
+                      14 figures written to runs/signoff.csv
     OPEN  routing     top_layer, 56 port nets on TopMetal2 at the bond pads
                       (tool: row)
+    SIGNOFF FAIL kivu_tdc (not signed off): 24 passed; failed: drc, slack,
+                 electrical, record; open: routing
 
-The three stale rows are items that this run closed. They were removed
-(commit 7d32e23), and the record run below reads the list as it now stands.
+The four stale rows are items that this run closed. They were removed
+(commit 7d32e23), so the list now holds only the ``tool:`` row and the
+project's own decap-spread row.
 
 Own checks on the same layout::
 
@@ -58,6 +65,8 @@ Own checks on the same layout::
     mbist, mbist-fault (hb_bank2, 0x04), mbist-rf-fault (rf_bank1, 0x20): PASS
     scan-sim: chain lengths 1890, 1890, 1890, flush and random pattern, PASS
     reset-x: FAIL, iverilog failed (exit 4)
+    clock-tree: PASS at every corner; slow skew 0.521 ns, insertion 2.906 ns,
+                hit-buffer clock pins 0.085 ns from their read registers
 
 The reset check failed to compile because it and the memory test copied the
 netlist to one file side by side. Run alone on the same netlist it passed
