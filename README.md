@@ -98,6 +98,25 @@ inside the run only because two simulations copied the netlist to one file
 side by side; commit 9274f36 fixes the copy, and the check passed alone on
 the same netlist.
 
+## Release 1.0
+
+Release 1.0 is the layout of run 18 at commit 9274f36, with the records of
+its runs in the commits after it. The commands ran on that layout as listed
+below.
+
+| Command | Verdict |
+|---|---|
+| `make signoff` (clean clone) | Flow and merged GDS built; sign-off `SIGNOFF FAIL`, 24 passed, failing only on four pending rows whose items the run closed; own checks passed but decap spread (open) and reset-x (failed to compile on a shared netlist copy, passed alone) |
+| `make handoff` | Every view built and read back (GDS, LEF abstract, Liberty at three corners, netlists, SPEF at three corners, mode SDCs, interpolator views, pad order) |
+| `signoff run --release` | `SIGNOFF FAIL`, 29 passed, failed: routing (the top-layer check, which a release cannot leave open; its row reads `tool:`) |
+
+Items that stay open with the release: sign-off's top-layer check, which
+counts the 56 bond pads on TopMetal2 of any padded chip (`make check-layers`
+stands in and passes); decap missing from 10 of 4,200 windows of 200 um in
+the strip of rows west of hb_bank2, because the decap placement fills a free
+gap only from its start; and 1,277 shift-mode hold buffers caused by 0.3 to
+0.6 ns of skew between scan-chain neighbours.
+
 ## Documents
 
 | Document | Contents |
