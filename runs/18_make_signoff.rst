@@ -73,6 +73,16 @@ netlist to one file side by side. Run alone on the same netlist it passed
 (1,600 samples over 800 ns, none unknown). Commit 9274f36 makes one copy per
 make run.
 
+Further runs on the same layout, with the list of open items as it now
+stands::
+
+    signoff run --record --only (all but DRC, LVS, gate simulation, mutants,
+        coverage, equivalence, crossings): SIGNOFF PARTIAL, 19 passed,
+        open: routing; runs/signoff.csv written (14 figures)
+    signoff run --release: SIGNOFF FAIL, 29 passed, failed: routing
+        (the top-layer check, which a release cannot leave open)
+    make handoff: every view built and read back, 147 s
+
 3 Results Against Run 15
 ========================
 
