@@ -79,6 +79,8 @@ stands::
     signoff run --record --only (all but DRC, LVS, gate simulation, mutants,
         coverage, equivalence, crossings): SIGNOFF PARTIAL, 19 passed,
         open: routing; runs/signoff.csv written (14 figures)
+    signoff run --record (every check, extra DRC rules included, 6869 s for
+        DRC): SIGNOFF OPEN, 28 passed, open: routing
     signoff run --release: SIGNOFF FAIL, 29 passed, failed: routing
         (the top-layer check, which a release cannot leave open)
     make handoff: every view built and read back, 147 s

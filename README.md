@@ -28,11 +28,10 @@ but the 830 Pad.fR markers that sign-off notes and does not count) and the
 record. The rows were removed in commit 7d32e23. The only item that stays
 open at sign-off is the top-layer row, whose reason starts with `tool:`.
 A second full run on the same layout, reading the list as it now stands
-(`signoff run --record`, output `build/signoff/record`), was still in its
-extra DRC rules when this was written. A run of every check but the slow
-ones (DRC, LVS, gate simulation, mutants, coverage, equivalence, crossings)
-with `--record` gave `SIGNOFF PARTIAL`, 19 passed, open: routing (the
-`tool:` row), and wrote `runs/signoff.csv`.
+(`signoff run --record`, every check, the extra DRC rules included), gave
+**`SIGNOFF OPEN`**: 28 passed, open: routing (the `tool:` row alone). Every
+other check of the sign-off passes on this layout, and the own checks leave
+decap spread open (see below).
 
 The layout of record is run 18, built by `make signoff` in a clean clone of
 commit 6233eb5 with its own build folder: every stage from synthesis through
@@ -43,7 +42,7 @@ the commits up to 9274f36, which change records, the scan testbench, the own
 reports, the netlist copy of the simulations and the ECO stage's count of
 misses before the ECO began. The layout is therefore the one that
 `make signoff` builds at 9274f36, and no later commit changes a file that
-the flow reads. The figures below are run 18's unless a row names another
+the flow's stages read. The figures below are run 18's unless a row names another
 run; `runs/18_make_signoff.rst` has the record.
 
 RTL freeze holds for `rtl/` with one change under it, at commit 6233eb5:
@@ -108,6 +107,7 @@ below.
 |---|---|
 | `make signoff` (clean clone) | Flow and merged GDS built; sign-off `SIGNOFF FAIL`, 24 passed, failing only on four pending rows whose items the run closed; own checks passed but decap spread (open) and reset-x (failed to compile on a shared netlist copy, passed alone) |
 | `make handoff` | Every view built and read back (GDS, LEF abstract, Liberty at three corners, netlists, SPEF at three corners, mode SDCs, interpolator views, pad order) |
+| `signoff run --record` (second full run, list as it stands) | `SIGNOFF OPEN`, 28 passed, open: routing (`tool:` row) |
 | `signoff run --release` | `SIGNOFF FAIL`, 29 passed, failed: routing (the top-layer check, which a release cannot leave open; its row reads `tool:`) |
 
 Items that stay open with the release: sign-off's top-layer check, which
