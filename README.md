@@ -85,7 +85,7 @@ edges against the bound of 151 when `ACQ_EN` was set during a test.
 What is closed: the specification, interface and review tables; the RTL with
 `DERAND_DEPTH` = 6 and its freeze; the bench, the review cases and the
 reference model; constraints for both modes; the flow from synthesis to the
-merged GDS from `make`; every class of issue of the first full pass (setup
+merged GDS from `make`; every class of miss of the first full pass (setup
 margin, shift-mode hold, SRAM pin slew and load, density over the
 interpolator, the stricter antenna deck, the record); the hand-off views
 (`make handoff`). What is open: decap spread in one strip of rows, whose fix
