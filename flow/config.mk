@@ -155,9 +155,13 @@ export MAX_ROUTING_LAYER  = Metal5
 export PRE_GLOBAL_ROUTE_TCL  = $(KIVU_FLOW_DIR)/macro_antenna.tcl
 export POST_GLOBAL_ROUTE_TCL = $(KIVU_FLOW_DIR)/post_global_route.tcl
 
-# Decap takes free row sites before detailed routing. Gaps narrower than the
-# smallest decap stay empty, so the row target is set above the 8% floor.
-export KIVU_DECAP_PCT       = 14
+# Decap takes free row sites before detailed routing, spread along each row.
+# Gaps narrower than the smallest decap stay empty, so the row target is set
+# above the 8% floor. 12% places about what run 18 placed at 14% when only
+# the start of each free gap was filled (11.6%, 166,934 um2; 12.3% and
+# 176,300 um2 with the spread placement on run 18's routed database), and
+# leaves the ECO the free sites that it had there.
+export KIVU_DECAP_PCT       = 12
 export KIVU_DECAP_MIN_PCT   = 8
 export PRE_DETAIL_ROUTE_TCL = $(KIVU_FLOW_DIR)/decap_insert.tcl
 

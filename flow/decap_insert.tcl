@@ -5,7 +5,9 @@
 # Decap goes in before detailed routing, where the router sees its Metal1,
 # because the kit's decap cells break M1.b beside wires routed without them.
 # Each row is filled from west to east, so that at every point the decap
-# placed so far stays at the target share of the row walked so far.
+# placed so far stays at the target share of the row walked so far. Inside
+# a free gap, placement skips ahead to where the share falls below the
+# target, so that decap is spread along long empty gaps too.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -62,8 +64,16 @@ foreach row [$block getRows] {
         set gap_end   [expr {min($start, $x1)}]
         foreach master [list $decap_large $decap_small] {
             set width [$master getWidth]
-            while {$gap_end - $gap_start >= $width
-                   && $placed < $decap_target * ($gap_start + $width - $x0)} {
+            while {$gap_end - $gap_start >= $width} {
+                if {$placed >= $decap_target * ($gap_start + $width - $x0)} {
+                    # The share is met up to here: skip ahead, inside this
+                    # gap, to the first site where it falls below the target
+                    # again, so that a long empty gap gets decap all along it
+                    # and not only at its start.
+                    set due [expr {$x0 + int(ceil($placed / $decap_target)) - $width + 1}]
+                    set gap_start [expr {$x0 + (($due - $x0 + $site_w - 1) / $site_w) * $site_w}]
+                    continue
+                }
                 set inst [odb::dbInst_create $block $master "decap_$count"]
                 $inst setOrient [$row getOrient]
                 $inst setLocation $gap_start $y
