@@ -121,9 +121,11 @@ signoff-run:
 	    > build/signoff_full.log 2>&1 || { tail -40 build/signoff_full.log; exit 1; }
 	tail -40 build/signoff_full.log
 
-# Scan shift through every chain on the final netlist
+# Scan shift through every chain on the final netlist, whose chains the
+# tree stage reordered (scan_chains_cts.rpt)
 signoff-scan-sim:
-	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v SCAN_WORK=build/scan/final
+	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v SCAN_WORK=build/scan/final \
+	    SCAN_REPORT=$(FLOW_REPORTS)/scan_chains_cts.rpt
 
 clean:
 	rm -rf build/flow build/signoff

@@ -23,6 +23,13 @@ balance_tree
 clock_report
 
 # ------------------------------------------------------------------------------
+# Scan chains in the tree's order, ahead of every hold repair
+# ------------------------------------------------------------------------------
+source [file join $::env(KIVU_FLOW_DIR) scan_reorder.tcl]
+scan_reorder 1 [file join $::env(REPORTS_DIR) scan_chains_cts.rpt]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Setup and hold repair
 # ------------------------------------------------------------------------------
 repair_timing_helper

@@ -4,7 +4,9 @@
 
 # Reads the final database in shift mode at the slow corner, with placement
 # parasitics, and groups every chain of hold buffers by the pin that it pads
-# and by the clock skew between its launching and capturing registers. A
+# and by the clock skew between its launching and capturing registers, taken
+# past the deepest tree stage that the two share (the common path), with the
+# constraints' early and late derates. A
 # chain is a run of holdN or shift_hold_delayN cells between one driver and
 # its loads.
 
@@ -48,6 +50,24 @@ proc clock_arrival {inst kind} {
         }
     }
     return ""
+}
+
+# Deepest clock tree driver pin on the paths to both registers' clock pins
+source [file join $root flow scan_reorder.tcl]
+proc hold_common_node {launch capture} {
+    foreach inst [list $launch $capture] {
+        if {[$inst findITerm CLK] eq "NULL"} {
+            return ""
+        }
+    }
+    set common ""
+    foreach a [scan_reorder_clock_path $launch] b [scan_reorder_clock_path $capture] {
+        if {$a ne $b || $a eq ""} {
+            break
+        }
+        set common $a
+    }
+    return $common
 }
 
 # ------------------------------------------------------------------------------
@@ -100,7 +120,18 @@ foreach inst [$block getInsts] {
             dict incr by_skew "port or untimed"
             continue
         }
-        set skew [expr {$capture - $launch}]
+        # Past the deepest tree stage that both registers share, as the
+        # timer's common path pessimism removal reads it: shared stages add
+        # the same delay to both sides.
+        set common [hold_common_node [$source getInst] [$load getInst]]
+        if {$common ne ""} {
+            set node     [get_pins $common]
+            set capture  [expr {$capture - [get_property $node arrival_max_rise]}]
+            set launch_d [expr {$launch - [get_property $node arrival_min_rise]}]
+        } else {
+            set launch_d $launch
+        }
+        set skew [expr {$capture - $launch_d}]
         if {$skew < 0.1} {
             dict incr by_skew "skew under 0.1 ns"
         } elseif {$skew < 0.3} {
