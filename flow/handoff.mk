@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 HANDOFF_RESULTS        ?= build/flow/results/ihp-sg13g2/kivu_tdc/base
+HANDOFF_REPORTS        ?= $(subst /results/,/reports/,$(HANDOFF_RESULTS))
 HANDOFF_SIGNOFF        ?= build/signoff/full
 HANDOFF_OUT            ?= build/handoff
 HANDOFF_WORK           ?= $(HANDOFF_OUT)_work
@@ -42,7 +43,7 @@ HANDOFF_LIB_fast_1p32V_m40C = $(HANDOFF_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_f
 # I/O fillers and corners have Liberty only in the kit's dummy library
 HANDOFF_LIB_SUPPLY          = $(HANDOFF_LIB_slow_1p08V_125C) $(HANDOFF_KIT)/sg13g2_io/lib/sg13g2_io_dummy.lib
 
-.PHONY: handoff handoff-build handoff-check handoff-bad handoff-start handoff-layout handoff-views \
+.PHONY: handoff handoff-build handoff-check handoff-bad handoff-start handoff-layout handoff-scan handoff-views \
         handoff-constraints handoff-interp handoff-manifest
 
 # ==============================================================================
@@ -57,7 +58,7 @@ handoff:
 	du -sh $(HANDOFF_OUT); \
 	echo "handoff: $(HANDOFF_OUT) built and checked in $$(( $$(date +%s) - start )) s"
 
-handoff-build: handoff-start handoff-layout handoff-views handoff-constraints handoff-interp \
+handoff-build: handoff-start handoff-layout handoff-scan handoff-views handoff-constraints handoff-interp \
                $(addprefix handoff-spef-,$(HANDOFF_CORNERS)) $(addprefix handoff-model-,$(HANDOFF_CORNERS)) \
                handoff-manifest
 
@@ -73,6 +74,12 @@ handoff-start:
 # ------------------------------------------------------------------------------
 handoff-layout: handoff-start
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_OUT)/gds/kivu_tdc.gds
+
+# Scan chain order for the test program, as the tree stage reordered it
+handoff-scan: handoff-start
+	test -f $(HANDOFF_REPORTS)/scan_chains_cts.rpt \
+	    || { echo "handoff: FAIL, no $(HANDOFF_REPORTS)/scan_chains_cts.rpt"; exit 1; }
+	cp $(HANDOFF_REPORTS)/scan_chains_cts.rpt $(HANDOFF_OUT)/kivu_tdc_scan_chains.rpt
 
 handoff-views: handoff-start
 	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_OUT=$(HANDOFF_OUT) \
@@ -143,7 +150,7 @@ handoff-model-%: handoff-spef-% handoff-constraints handoff-interp
 	    || { tail -n 20 $(HANDOFF_WORK)/model_$*.log; exit 1; }
 	grep '^timing-model' $(HANDOFF_WORK)/model_$*.log
 
-handoff-manifest: handoff-layout handoff-views handoff-constraints handoff-interp \
+handoff-manifest: handoff-layout handoff-scan handoff-views handoff-constraints handoff-interp \
                   $(addprefix handoff-model-,$(HANDOFF_CORNERS))
 	cd $(HANDOFF_OUT) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
@@ -156,7 +163,7 @@ handoff-manifest: handoff-layout handoff-views handoff-constraints handoff-inter
 # their pads by abutment, are counted apart.
 HANDOFF_CHECKS = handoff-check-gds handoff-check-lef $(addprefix handoff-check-lib-,$(HANDOFF_CORNERS)) \
                  handoff-check-corners handoff-check-netlist $(addprefix handoff-check-spef-,$(HANDOFF_CORNERS)) \
-                 $(addprefix handoff-check-sdc-,$(HANDOFF_MODES)) handoff-check-model
+                 $(addprefix handoff-check-sdc-,$(HANDOFF_MODES)) handoff-check-model handoff-check-scan
 
 handoff-check: $(HANDOFF_CHECKS)
 	find $(HANDOFF_OUT) -type f -printf '%12s  %P\n' | sort -k 2
@@ -224,6 +231,16 @@ handoff-check-sdc-%:
 	    $(HANDOFF_STA) scripts/handoff/check_sdc.tcl > $(HANDOFF_WORK)/check/sdc_$*.log 2>&1 || status=1; \
 	$(call handoff_expect_pass,sdc-check,$(HANDOFF_WORK)/check/sdc_$*.log)
 
+# The chain file against the netlist without supplies, traced from each
+# scan_in pad to its ro_data multiplexer
+handoff-check-scan:
+	mkdir -p $(HANDOFF_WORK)/check
+	status=0; \
+	HANDOFF_NETLIST=$(HANDOFF_OUT)/verilog/kivu_tdc.v HANDOFF_SCAN=$(HANDOFF_OUT)/kivu_tdc_scan_chains.rpt \
+	HANDOFF_LIBERTY="$(HANDOFF_LIB_slow_1p08V_125C)" \
+	    $(HANDOFF_STA) scripts/handoff/check_scan.tcl > $(HANDOFF_WORK)/check/scan.log 2>&1 || status=1; \
+	$(call handoff_expect_pass,scan-check,$(HANDOFF_WORK)/check/scan.log)
+
 handoff-check-model:
 	mkdir -p $(HANDOFF_WORK)/check
 	iverilog -g2012 -o $(HANDOFF_WORK)/check/tdc_interp_model.vvp $(HANDOFF_INTERP)/tdc_interp_model.sv
@@ -288,4 +305,9 @@ handoff-bad:
 	! $(HANDOFF_MAKE) HANDOFF_OUT=$(HANDOFF_BAD)/out HANDOFF_WORK=$(HANDOFF_BAD)/work \
 	    handoff-check-model > $(HANDOFF_BAD)/model.log 2>&1
 	grep 'syntax error' $(HANDOFF_BAD)/model.log
-	@echo "handoff-bad: PASS, 8 checks fail on their 9 bad cases"
+	awk -f tests/cases/handoff_scan_swap/swap.awk $(HANDOFF_OUT)/kivu_tdc_scan_chains.rpt \
+	    > $(HANDOFF_BAD)/out/kivu_tdc_scan_chains.rpt
+	! $(HANDOFF_MAKE) HANDOFF_OUT=$(HANDOFF_BAD)/out HANDOFF_WORK=$(HANDOFF_BAD)/work \
+	    handoff-check-scan > $(HANDOFF_BAD)/scan.log 2>&1
+	grep '^scan-check: FAIL, chain 1, element 100' $(HANDOFF_BAD)/scan.log
+	@echo "handoff-bad: PASS, 9 checks fail on their 10 bad cases"
