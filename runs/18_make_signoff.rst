@@ -135,3 +135,14 @@ The skew within the core tree, not the paths, therefore causes them.
 - The shift-mode hold buffers come from skew of 0.3 to 0.6 ns between
   neighbours in the scan chains. Ordering the chains by clock leaf after the
   tree, or a tree under 0.25 ns, would remove most of them. Neither was tried.
+
+Correction, written with run 20: the skew bands above came from ``make
+report-hold-buffers`` as it then stood, which took the capturing register's
+late arrival less the launching register's early arrival from the clock port,
+so the derates counted on the whole tree, the stages that both registers
+share included. Read past the deepest shared tree stage, as the timer's
+common path pessimism removal does, the same database gives 24 loads at
+0.6 ns and over, 269 at 0.3 to 0.6 ns, 1,041 at 0.1 to 0.3 ns, 315 under
+0.1 ns and 430 on port or untimed paths. The cause stands: chain neighbours
+by placement hang on tree branches that part near the root. Run 20 orders the
+chains by the tree.
