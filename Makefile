@@ -121,11 +121,11 @@ signoff-run:
 	    > build/signoff_full.log 2>&1 || { tail -40 build/signoff_full.log; exit 1; }
 	tail -40 build/signoff_full.log
 
-# Scan shift through every chain on the final netlist, whose chains the
-# tree stage reordered (scan_chains_cts.rpt)
+# Scan shift through every chain on the final netlist, with the chain report
+# of the tree stage where it reordered the chains, else the stitch's
 signoff-scan-sim:
 	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v SCAN_WORK=build/scan/final \
-	    SCAN_REPORT=$(FLOW_REPORTS)/scan_chains_cts.rpt
+	    SCAN_REPORT=$(firstword $(wildcard $(FLOW_REPORTS)/scan_chains_cts.rpt) $(FLOW_REPORTS)/scan_chains.rpt)
 
 clean:
 	rm -rf build/flow build/signoff

@@ -128,6 +128,12 @@ export KIVU_SDC               = $(KIVU_ROOT)/constraints/flow.sdc
 export KIVU_SHIFT_SDC         = $(KIVU_ROOT)/constraints/shift.sdc
 export KIVU_SHIFT_HOLD_MARGIN = 0.15
 export POST_CTS_TCL           = $(KIVU_FLOW_DIR)/post_cts.tcl
+# At 1, POST_CTS_TCL orders the scan chains by the clock tree ahead of every
+# hold repair (scan_reorder.tcl). Run 20 built with it cut the hold buffers
+# from 2,143 to about 700, but its ECO left one router antenna violation on a
+# net that the reorder does not touch, so the layout of record (run 19) is
+# built without it.
+export KIVU_SCAN_REORDER     ?= 0
 
 # ==============================================================================
 # Timing repair

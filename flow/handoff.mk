@@ -75,11 +75,14 @@ handoff-start:
 handoff-layout: handoff-start
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_OUT)/gds/kivu_tdc.gds
 
-# Scan chain order for the test program, as the tree stage reordered it
+# Scan chain order for the test program: the tree stage's report where it
+# reordered the chains (KIVU_SCAN_REORDER), else the stitch's
+HANDOFF_SCAN_REPORT = $(firstword $(wildcard $(HANDOFF_REPORTS)/scan_chains_cts.rpt) \
+                                  $(HANDOFF_REPORTS)/scan_chains.rpt)
 handoff-scan: handoff-start
-	test -f $(HANDOFF_REPORTS)/scan_chains_cts.rpt \
-	    || { echo "handoff: FAIL, no $(HANDOFF_REPORTS)/scan_chains_cts.rpt"; exit 1; }
-	cp $(HANDOFF_REPORTS)/scan_chains_cts.rpt $(HANDOFF_OUT)/kivu_tdc_scan_chains.rpt
+	test -f $(HANDOFF_SCAN_REPORT) || { echo "handoff: FAIL, no $(HANDOFF_SCAN_REPORT)"; exit 1; }
+	cp $(HANDOFF_SCAN_REPORT) $(HANDOFF_OUT)/kivu_tdc_scan_chains.rpt
+	echo "handoff: kivu_tdc_scan_chains.rpt from $(HANDOFF_SCAN_REPORT)"
 
 handoff-views: handoff-start
 	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_OUT=$(HANDOFF_OUT) \

@@ -23,11 +23,13 @@ balance_tree
 clock_report
 
 # ------------------------------------------------------------------------------
-# Scan chains in the tree's order, ahead of every hold repair
+# Scan chains in the tree's order, ahead of every hold repair (KIVU_SCAN_REORDER)
 # ------------------------------------------------------------------------------
-source [file join $::env(KIVU_FLOW_DIR) scan_reorder.tcl]
-scan_reorder 1 [file join $::env(REPORTS_DIR) scan_chains_cts.rpt]
-estimate_parasitics -placement
+if {$::env(KIVU_SCAN_REORDER)} {
+    source [file join $::env(KIVU_FLOW_DIR) scan_reorder.tcl]
+    scan_reorder 1 [file join $::env(REPORTS_DIR) scan_chains_cts.rpt]
+    estimate_parasitics -placement
+}
 
 # ------------------------------------------------------------------------------
 # Setup and hold repair

@@ -28,9 +28,14 @@ if {[catch {read_verilog $netlist} message] || [catch {link_design kivu_tdc} mes
 }
 
 # ------------------------------------------------------------------------------
-# Chain file: "chain position arrival instance" for registers and
-# "chain - lock-up instance" for latches, under the order table's heading
+# Chain file
 # ------------------------------------------------------------------------------
+# Two layouts are read. The tree stage's report (scan_reorder.tcl) lists
+# "chain position arrival instance" for registers and "chain - lock-up
+# instance" for latches under one order table. The stitch's report
+# (scan_stitch.tcl) lists "chain position domain instance" for registers,
+# and its latches in a table of their own as "chain position from to
+# instance", each latch ahead of the register at that position.
 if {![file readable $chains_file]} {
     stop "no chain file $chains_file"
 }
@@ -38,25 +43,47 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set listed($chain) {}
     set flops($chain)  0
 }
-set in_order 0
+array unset lockup_ahead
+set table ""
 set file [open $chains_file]
 while {[gets $file line] >= 0} {
     set fields [regexp -all -inline {\S+} $line]
-    if {$fields eq {Chain Position Arrival Instance}} {
-        set in_order 1
+    if {$fields eq {Chain Position Arrival Instance} || $fields eq {Chain Position Domain Instance}} {
+        set table order
         continue
     }
-    if {!$in_order || [llength $fields] == 0} {
+    if {$fields eq {Chain Ahead of From To Lock-up latch}} {
+        set table lockups
+        continue
+    }
+    if {$table eq "" || [llength $fields] == 0} {
+        continue
+    }
+    set chain [lindex $fields 0]
+    if {![info exists listed($chain)]} {
+        close $file
+        stop "unparsed line in [file tail $chains_file]: $line"
+    }
+    if {$table eq "lockups"} {
+        lassign $fields chain position from to name
+        if {[llength $fields] != 5 || ![string is integer -strict $position]} {
+            close $file
+            stop "unparsed lock-up line in [file tail $chains_file]: $line"
+        }
+        set lockup_ahead($chain,$position) [plain $name]
         continue
     }
     lassign $fields chain position arrival name
-    if {[llength $fields] != 4 || ![info exists listed($chain)]} {
+    if {[llength $fields] != 4} {
         close $file
         stop "unparsed line in [file tail $chains_file]: $line"
     }
     if {$position eq "-" && $arrival eq "lock-up"} {
         lappend listed($chain) [list lockup [plain $name]]
     } elseif {[string is integer -strict $position] && $position == $flops($chain) + 1} {
+        if {[info exists lockup_ahead($chain,$position)]} {
+            lappend listed($chain) [list lockup $lockup_ahead($chain,$position)]
+        }
         lappend listed($chain) [list flop [plain $name]]
         incr flops($chain)
     } else {
@@ -65,8 +92,10 @@ while {[gets $file line] >= 0} {
     }
 }
 close $file
-if {!$in_order} {
-    stop "[file tail $chains_file] has no order table"
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    if {$flops($chain) == 0} {
+        stop "[file tail $chains_file] lists no register of chain $chain"
+    }
 }
 
 # ------------------------------------------------------------------------------
