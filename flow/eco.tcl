@@ -253,7 +253,62 @@ for {set eco_round 1} {$eco_round <= $::env(KIVU_ECO_ROUNDS)} {incr eco_round} {
 # ------------------------------------------------------------------------------
 # Routing, antennas and fill
 # ------------------------------------------------------------------------------
+# Gates that the router's checker still reports, read from its report
+proc eco_antenna_gates {} {
+    set report [file join $::env(REPORTS_DIR) eco_antennas_round.log]
+    check_antennas -report_file $report
+    set gates {}
+    set pin ""
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*Pin:\s+(\S+)/\S+\s} $line -> inst]} {
+            set pin $inst
+        } elseif {[string match *VIOLATED* $line] && $pin ne "" && $pin ni $gates} {
+            lappend gates $pin
+        }
+    }
+    close $file
+    return $gates
+}
+
+# Room for a diode beside each such gate: decap cells within 20 um of it
+# and one row of it come out. Run 20's ECO left one gate at a Metal2 ratio
+# of 270 after three rounds, each of which placed its diode about 95 um
+# away, because the rows beside the gate held cells and decap.
+proc eco_antenna_room {gates} {
+    set dbu    [$::eco_block getDbUnitsPerMicron]
+    set reach  [expr {20 * $dbu}]
+    set row    [[lindex [$::eco_block getRows] 0] getSite]
+    set rise   [expr {[$row getHeight] * 3 / 2}]
+    set boxes  {}
+    foreach name $gates {
+        set inst [$::eco_block findInst $name]
+        if {$inst ne "NULL"} {
+            lappend boxes [$inst getBBox]
+        }
+    }
+    set removed 0
+    foreach inst [$::eco_block getInsts] {
+        if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach gate $boxes {
+            if {[$box xMax] > [$gate xMin] - $reach && [$box xMin] < [$gate xMax] + $reach
+                    && [$box yMax] > [$gate yMin] - $rise && [$box yMin] < [$gate yMax] + $rise} {
+                odb::dbInst_destroy $inst
+                incr removed
+                break
+            }
+        }
+    }
+    puts "ECO antennas: [llength $gates] gates over the ratio, $removed decap cells removed beside them"
+}
+
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    if {$round > 1} {
+        eco_antenna_room [eco_antenna_gates]
+    }
     repair_antennas
     detailed_route {*}$eco_route_args
 }
