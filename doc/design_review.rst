@@ -174,16 +174,16 @@ were added).
 5 Runs That Cover the Findings
 ==============================
 
-The port-B fault run of R10 is ``make check-mbist``. On the final netlist of
-run 18 it found a stuck bit in word 300 of hb_bank2 (MBIST_RESULT 0x04), a
+The port-B fault run of R10 is ``make check-mbist``. On the final netlists of
+runs 18 and 19 it found a stuck bit in word 300 of hb_bank2 (MBIST_RESULT 0x04), a
 stuck bit in port-A word 200 of rf_bank1 (0x20), and passed with no fault.
 S6's capture timing is judged in the shift mode of sign-off. Run 10 showed 25
 shift-mode hold misses on synchronizer first stages, which the functional
 repair could not see. The flow now repairs shift-mode hold after each
 functional repair and in every round of its ECO stage
 (``flow/shift_hold.tcl``), with delay cells on port paths, and sign-off of
-run 18 reads shift hold at +0.109 ns. R7's macro clock pins are balanced
-against their read registers by ``flow/clock_balance.tcl``. On run 18
+runs 18 and 19 reads shift hold at +0.109 ns. R7's macro clock pins are balanced
+against their read registers by ``flow/clock_balance.tcl``. On runs 18 and 19
 ``make check-clock-tree`` reads at most 0.085 ns between a hit-buffer clock
 pin and its read registers at the slow corner. The readout-FIFO banks are not
 covered by that check.

@@ -482,6 +482,13 @@ outputs leave on ``ro_data[2:0]`` while ``test_mode`` is high, through
 The routed design of run 09 has 5,670 scan flops, so each chain is 1,890
 flops long.
 
+With ``KIVU_SCAN_REORDER`` at 1, the clock tree stage orders each domain's
+stretch of each chain again once the tree is built, depth first through the
+tree, so that chain neighbours share the tree down to the deepest stage and
+the derates count on few stages of a scan data path. The chains keep their
+flops, domains and lock-up latches. Run 20 built so placed 679 hold buffers
+against 2,143; the layout of record (run 19) keeps the stitched order.
+
 In test mode, ``clock_mux`` cells at the roots of the ``ro_clk`` and ``spi_sck``
 trees select the ``core_clk`` pad, so all three domains shift on one test
 clock at 20 MHz (50 ns). ``reset_sync`` passes its input straight through in
@@ -565,7 +572,7 @@ about 1.6 mm2. Decap of at least 8% of the row area is then about 0.13 mm2,
 and cells and decap together were expected to fill about 45% of the rows,
 which leaves room for hold padding, clock buffers and spare cells.
 
-The layout of record is run 18, built by ``make signoff`` from a clean
+The layout of record is run 19, built by ``make signoff`` from a clean
 checkout. Its figures are given in the table below. Figures marked (est.) rest on the SRAM
 abstract or on a model of the typical corner alone, and are estimates.
 
@@ -578,12 +585,12 @@ Core                         1,704.5 x 1,795.5 um, 3.060 mm2, lower left       1
 Standard-cell rows           1.438 mm2                                         18
 Macro area                   1,064,133 um2, from the abstracts (est.)          18
 Starting utilization         52.52%, with 543,333 um2 of cells (est.)          18
-Final utilization            58.3%, with 721,449 um2 of placed cells (est.)    18
-Decap                        14,500 cells, 166,934 um2, 11.61% of the rows     18
-Placed cells and decap       61.8% of the rows                                 18
+Final utilization            58.3%, with 721,433 um2 of placed cells (est.)    19
+Decap                        14,892 cells, 176,300 um2, 12.26% of the rows     19
+Placed cells and decap       62.4% of the rows                                 19
 ============================ ================================================= ======
 
-The rows cover 1.438 mm2, and cells and decap fill 61.8% of them against the
+The rows cover 1.438 mm2, and cells and decap fill 62.4% of them against the
 planned 45%, because the layout has about a fifth more cells than planned
 (section 11.3).
 
@@ -616,7 +623,7 @@ bank, 350 to 380 um either side of that line, so the search loop spans about
 760 um. The array is 2 x 685.5 um wide and, with its outer halos, about 720 um
 tall, which fits the north half of the core.
 
-The macros of run 18 are placed as listed below, in die coordinates from the
+The macros of run 19 are placed as listed below, in die coordinates from the
 southwest corner.
 
 =================== =========== ====================== ======================
@@ -643,14 +650,14 @@ leave room, so the read buses and the merge tree route around them.
 11.3 Cell count
 ---------------
 
-The plan estimated about 31,000 placed cells. The layout of record (run 18)
-has 37,977 placed cells, with ``DERAND_DEPTH`` at 6, the top of its range
+The plan estimated about 31,000 placed cells. The layout of record (run 19)
+has 37,974 placed cells, with ``DERAND_DEPTH`` at 6, the top of its range
 (section 3.3), so the planned size is corrected to about 38,000. This is the
 count of the flow's final report and of the sign-off placement figures: every
 standard cell, with the antenna diodes, spares and ties, but without decap,
-fill, the pad ring and the macros. Its area is 721,449 um2.
+fill, the pad ring and the macros. Its area is 721,433 um2.
 
-The breakdown by origin below was counted on the final database of run 18 by
+The breakdown by origin below was counted on the final database of run 19 by
 ``scripts/cell_breakdown.tcl``, which puts every instance in exactly one
 class.
 
@@ -670,23 +677,27 @@ Hold buffers, both modes                   2,143   34,962
 Spare cells, ties included                 720     7,969
 Tie cells                                  1,587   11,518
 Antenna diodes at the macro edges          1,040   5,661
-Antenna diodes from the router's repair    81      441
-Placed cells                               37,977  721,449
+Antenna diodes from the router's repair    78      425
+Placed cells                               37,974  721,433
 ========================================== ======= ==========
 
-The same database holds 14,500 decap cells and 156,414 fill cells, which the
+The same database holds 14,892 decap cells and 155,263 fill cells, which the
 placed count leaves out, and no tap cells, because the kit needs none. The
 pad ring adds 353 instances (72 pads, 72 bond pads, 209 pad fillers and
 corners) and the macros seven.
 
 The names of the hold buffers do not carry their mode, so the split comes
-from the logs of run 18. Functional repair inserted 774 buffers after the
-clock tree, 9 and 68 at global routing and 1 in the ECO stage, which is 852.
-Shift-mode repair inserted 1,047, 228 and 2, which is 1,277, and 14 delay
-cells went on shift-mode port paths. The sum equals the 2,143 hold buffers of
-the database. Most shift-mode buffers sit on scan data inputs between
-registers whose clocks differ by 0.3 to 0.6 ns (``make
-report-hold-buffers``), so tree skew, not logic, causes them.
+from the logs of run 19. Functional repair inserted 774 buffers after the
+clock tree and 9 after the trim of the macro clock pins in the same stage,
+68 at global routing and 1 in the ECO stage, which is 852. Shift-mode repair
+inserted 1,047, 228 and 2, which is 1,277, and 14 delay cells went on
+shift-mode port paths. The sum equals the 2,143 hold buffers of the database.
+Most of them sit on scan data inputs (1,535 loads, ``make
+report-hold-buffers``): scan neighbours ordered by placement hang on tree
+branches that part near the root, and the derates then count on most of the
+tree. Run 20 orders the chains by the tree once it is built
+(``KIVU_SCAN_REORDER``) and placed 679 hold buffers; it is not the layout of
+record (see its run record).
 
 12 Clock Tree and Power Grid
 ============================
@@ -719,7 +730,7 @@ sit on the derandomizer entries and on idle units. The ``ro_clk`` tree is
 small and stays in the east half, and the ``spi_sck`` tree serves only the SPI
 shift register and bit counter.
 
-The tree of run 18 holds 1,718 buffers (``sg13g2_buf_16``) from the tree
+The tree of run 19 holds 1,718 buffers (``sg13g2_buf_16``) from the tree
 builder, 218 balance buffers and delay stages and 642 dummy loads. Design
 repair added three buffers on clock nets from the pads to the roots of their
 trees. The 149 clock gates are 144 on the derandomizer entries, four on the
@@ -733,8 +744,8 @@ Corner      Insertion from     Skew      Hit-buffer clock pin to its read
             the pad                      registers, worst
 =========== ================== ========= =====================================
 Slow        2.906 ns           0.521 ns  0.085 ns (``hb_bank0``)
-Typical     1.914 ns           0.335 ns  0.052 ns (``hb_bank3``)
-Fast        1.357 ns           0.243 ns  0.025 ns (``hb_bank3``)
+Typical     1.914 ns           0.341 ns  0.057 ns (``hb_bank3``)
+Fast        1.357 ns           0.248 ns  0.029 ns (``hb_bank3``)
 Limit       3.5 ns             0.6 ns    0.15 ns
 =========== ================== ========= =====================================
 
@@ -742,8 +753,8 @@ The slow-corner insertion is 0.094 ns under the planned 3.0 ns. The skew of
 0.521 ns runs from the clock pin of ``hb_bank3`` (2.385 ns) to a readout-FIFO
 pointer register (2.906 ns), and leaves 0.079 ns of the limit. The worst
 clock slew is 54.7 ps against 150 ps, judged at the typical corner alone
-(run 18, est.). The clock takes 24.6 mW of the 59.8 mW drawn on the
-sustained workload at the typical corner (run 18, est.).
+(run 19, est.). The clock takes 24.6 mW of the 59.8 mW drawn on the
+sustained workload at the typical corner (run 19, est.).
 
 12.2 Power grid
 ---------------
@@ -763,10 +774,10 @@ Decap covers at least 8% of the row area and is spread across the core.
 Tied-off spare-cell clusters lie on a grid whose pitch of at most 280 um keeps
 every logic cell within 200 um of one.
 
-The grid of run 18 is listed below.
+The grid of run 19 is listed below.
 
 ============================ ==================================================
-Part                         Run 18
+Part                         Run 19
 ============================ ==================================================
 Core ring                    TopMetal1 and TopMetal2, 10 um wide, 6 um apart,
                              4.5 um outside the core
@@ -784,12 +795,12 @@ Its figures are given in the table below.
 ============================================ ================================ ======
 Figure                                       Value                            Run
 ============================================ ================================ ======
-Narrowest gap beside a wide TopMetal2 line   5.00 um                          18
-Static drop on VDD                           0.41% (4.97 mV) (est.)           18
-Static drop on VSS                           0.39% (4.74 mV) (est.)           18
-Decap, share of the rows                     11.61%, 10 of 4,200 windows      18
+Narrowest gap beside a wide TopMetal2 line   5.00 um                          19
+Static drop on VDD                           0.40% (4.81 mV) (est.)           19
+Static drop on VSS                           0.40% (4.74 mV) (est.)           19
+Decap, share of the rows                     12.26%, 0 of 4,200 windows       19
                                              of 200 um without decap
-Spare clusters                               72 of 10 cells on an 8 x 9       18
+Spare clusters                               72 of 10 cells on an 8 x 9       19
                                              grid, farthest logic cell
                                              145.2 um away
 ============================================ ================================ ======
@@ -835,21 +846,21 @@ The budgets are summarized in the table below with the run that measures each.
 ===================================== ===================== ============================ =========================
 Item                                  Limit                 Planned                      Measured
 ===================================== ===================== ============================ =========================
-SRAM clock to read register           8.245 ns              7.47 ns, 0.78 ns left        met, run 18
-Search loop                           8.245 ns              4.8 ns before hold padding   +0.305 ns, run 18 (worst
+SRAM clock to read register           8.245 ns              7.47 ns, 0.78 ns left        met, run 19
+Search loop                           8.245 ns              4.8 ns before hold padding   +0.280 ns, run 19 (worst
                                                                                          path of the chip)
-Interpolator to capture register      5.245 ns after launch about 5 ns left              met, run 18
+Interpolator to capture register      5.245 ns after launch about 5 ns left              met, run 19
 Trailing edge to write, no contention 9 cycles              7 cycles                     6, bench assertion
 Trailing edge to write, under load    G - W = 151 cycles    L = 151 cycles               bench assertion,
                                                                                          test=derand_bound
 Merge throughput per channel          4,900 khits/s         4,902 khits/s                4,901, test=workload
-Readout output valid                  12 ns at the pad      about 8 ns                   met, run 18, budget
+Readout output valid                  12 ns at the pad      about 8 ns                   met, run 19, budget
                                                                                          from mean arrival
-Core clock skew                       0.6 ns                                             0.521 ns, run 18
-Core clock insertion from the pad     3.5 ns                3.0 ns                       2.906 ns, run 18
+Core clock skew                       0.6 ns                                             0.521 ns, run 19
+Core clock insertion from the pad     3.5 ns                3.0 ns                       2.906 ns, run 19
 Macro pin to read register skew       0.15 ns                                            0.085 ns (hit buffer),
-                                                                                         run 18
-Static IR drop per rail at peak       1.6%                                               0.41%, run 18 (est.)
-Placed cells                          62,000                about 38,000 (31,000 at      37,977, run 18
+                                                                                         run 19
+Static IR drop per rail at peak       1.6%                                               0.40%, run 19 (est.)
+Placed cells                          62,000                about 38,000 (31,000 at      37,974, run 19
                                                             first)
 ===================================== ===================== ============================ =========================

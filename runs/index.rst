@@ -41,4 +41,8 @@ Run  Record                     Stage         WNS, ns  TNS    Hold, ns Overflow 
                                 11's routes
 18   18_make_signoff.rst        make signoff, +0.305   0      +0.109   0        0     37,977 1,785,582
                                 sign-off
+19   19_decap_spread.rst        make signoff, +0.280   0      +0.109   0        0     37,974 1,785,566
+                                sign-off
+20   20_scan_reorder.rst        make signoff, @@B@@
+                                sign-off
 ==== ========================== ============= ======== ====== ======== ======== ===== ====== ===========

@@ -1,0 +1,103 @@
+==========================================
+Run 20: Scan Chains in the Clock Tree Order
+==========================================
+
+1 Setup
+=======
+
+``make signoff FLOW_CORES=8`` in a clean clone of commit fc1afa9, with its
+own build folder, started at 00:10 beside run 19. The commit is run 19's with
+``flow/scan_reorder.tcl`` sourced in the tree stage; on the current commits
+the same build is ``make signoff KIVU_SCAN_REORDER=1``.
+
+Run 18 left 2,143 hold buffers, 1,535 of their loads on scan data inputs.
+Its record put them down to skew of 0.3 to 0.6 ns between chain neighbours;
+that figure left the shared part of the tree in (see the correction in run
+18's record). Read past the deepest tree stage that two neighbours share, as
+the timer reads hold, the stitch's order had 918 links with over 0.1 ns of
+hold skew, 310 over 0.2 ns and 153 over 0.3 ns: neighbours by placement hang
+on branches that part near the root, and the derates of 0.95 and 1.05 then
+count on every stage below.
+
+The tree stage now walks each domain's stretch of each chain depth first
+through the tree: at each tree node the nearest of its registers and
+subtrees comes next, and a subtree is finished before the walk leaves it.
+Chains keep their flops, domains, lock-up latches and synchronizer pairs.
+The order is written to ``scan_chains_cts.rpt``, which the scan simulation
+and the hand-off read.
+
+Tried first on run 18's placed database (tree stage and global route only,
+4 threads), with a second order for comparison: the nearest register within
+0.1 ns of the latest arrival left, which bounds each link's rise of arrival.
+That order left 1,017 links over 0.1 ns, 201 over 0.2 ns and 55 over 0.3 ns
+(119 mm of scan wire), because it does not follow the shared tree, and was
+dropped.
+
+2 Tool Output
+=============
+
+Tree stage (``4_1_cts.log``)::
+
+    Scan reorder: before, 100323 um of scan wire, 918 links with hold skew
+                  over 0.1 ns, 310 over 0.2, 153 over 0.3
+    Scan reorder: after, 171317 um of scan wire, 71 links with hold skew
+                  over 0.1 ns, 6 over 0.2, 0 over 0.3
+    hold repair: 340 functional, 6 after the macro pin trim,
+                 214 shift-mode buffers and 5 delay cells
+                 (run 19: 774, 9, 1,047 and 5)
+
+Global route, routing and the ECO::
+
+    global route: overflow 0, demand 301,528 against run 19's 296,315;
+                  47 functional and 57 shift-mode hold buffers, 9 delay cells
+                  (run 19: 68, 228 and 9)
+    Decap: 14876 cells, 176510 um2, 12.3% of 1438001 um2 of rows
+    detailed route: 0 violations
+    ECO round 1: 22 electrical misses, setup 0.669, hold 0.096, shift hold 0.096 ns
+    ECO round 2: 0 electrical misses, setup 0.669, hold 0.128, shift hold 0.117 ns
+    antenna rounds: 1 net over the ratio after each of three rounds
+                    (net15703, gate _33087_/A, Metal2 cumulative ratio 270)
+
+Cell classes (``scripts/cell_breakdown.tcl`` on each final database)::
+
+    Class                        Run 19          Run 20
+    Hold buffers, both modes     2,143 cells     679 cells
+                                 34,962 um2      11,050 um2
+    Placed cells                 37,974          36,510
+    Placed area                  721,433 um2     697,570 um2
+
+``make report-hold-buffers`` on each final database (loads of hold buffer
+chains, shift mode, slow corner, skew past the shared tree stage)::
+
+    Loads                        Run 19          Run 20
+    on scan data inputs (SCD)    1,535           110
+    skew 0.3 to 0.6 ns           269             16
+    skew 0.1 to 0.3 ns           1,041           114
+    skew under 0.1 ns            315             56
+    skew 0.6 ns and over         24              24
+    port or untimed              430             417
+
+Sign-off (``signoff run --record``, the make's own run)::
+
+@@SIGNOFF20@@
+
+3 Diagnosis
+===========
+
+- Ordering the chains by the tree removed the cause: hold buffers fell from
+  2,143 to 679. In the tree stage and at global route the shift-mode repairs
+  inserted 271 buffers against 1,275 and the functional ones 393 against
+  851 (their constraints leave scan_en free, so they repair scan data paths
+  too). The cost is 71 mm more scan wire and 1.8% more global-route demand;
+  setup at the ECO rose from +0.544 to +0.669 ns.
+- The ECO's last antenna rounds left one gate over the router's ratio on a
+  net that the reorder does not touch (a fan-out buffer in the search logic
+  to nand3 gates 420 um north, along the channel between the hit-buffer
+  columns). Each of the three rounds placed its diode about 95 um from the
+  gate, since the rows beside it held cells and decap, and the router joined
+  the diode away from the gate's Metal2 run. Sign-off's antenna check fails
+  on it, so run 20 is not the layout of record.
+- ``flow/eco.tcl`` now removes the decap beside each gate that the checker
+  still reports before the second and third rounds. Run 19's ECO found no
+  antenna violation, so its layout does not change. @@ECOTEST@@
+- Next: the reorder on by default, in a clean ``make signoff``.
