@@ -99,5 +99,23 @@ Sign-off (``signoff run --record``, the make's own run)::
   on it, so run 20 is not the layout of record.
 - ``flow/eco.tcl`` now removes the decap beside each gate that the checker
   still reports before the second and third rounds. Run 19's ECO found no
-  antenna violation, so its layout does not change. @@ECOTEST@@
+  antenna violation, so its layout does not change. Section 4 has the ECO
+  run again with that change on run 20's routed database.
 - Next: the reorder on by default, in a clean ``make signoff``.
+
+4 The ECO Again, With Room for the Diode
+========================================
+
+The ECO stage (``do-6_1_fill``, 8 threads) ran again from run 20's routed
+database (``5_route.odb``) in a scratch clone at commit e6b590a with
+``KIVU_SCAN_REORDER=1``, then the final report, the merged GDS, seal ring and
+fill, ``signoff run --record`` and the own checks, as ``make signoff`` runs
+them after the flow. The ECO reached the same state as run 20's::
+
+    ECO round 2: 0 electrical misses, setup 0.669, hold 0.128, shift hold 0.117 ns
+    antenna round 1: 1 net over the ratio, 1 diode
+    ECO antennas: 1 gates over the ratio, 12 decap cells removed beside them
+    antenna round 2: 1 diode, placed with no cell moved
+    check_antennas: 0 net violations
+
+@@RUN21@@

@@ -150,8 +150,8 @@ placement with scan, then the floorplan and scan checks with their failing
 cases, the scan shift simulation, `signoff run --early` on the placed
 database, and the failing cases of the floorplan and layer checks. It ends
 with a count of its seven steps, `ci: 7 passed, 0 failed`. It passed in a
-clean clone with an empty HOME at commit 6233eb5 in 14.5 minutes on this
-machine while other runs shared it.
+clean clone with an empty HOME at commit c34d990 in 10.4 minutes on this
+machine while two sign-off runs shared it.
 
 | Target | Result |
 |---|---|
