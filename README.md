@@ -34,7 +34,10 @@ in three ways, none of which changes that layout: the scan reorder of run 20
 stands behind `KIVU_SCAN_REORDER`, which is 0 by default; the ECO's antenna
 rounds make room for a diode only from the second round, and run 19's ECO
 found no antenna violation; and the scan simulation and the hand-off read the
-stitch's chain report where the tree stage wrote none. The figures below are
+stitch's chain report where the tree stage wrote none. This was checked by
+rerunning the tree stage and the ECO stage at commit 369b0ea from run 19's
+databases (8 threads): both wrote databases with the SHA-1 of run 19's
+(`4_1_cts.odb` 82055a07, `6_1_fill.odb` 2faff01a). The figures below are
 run 19's unless a row names another run.
 
 The top-layer row was tried again with `signoff` 1.6d on run 18's layout: the
