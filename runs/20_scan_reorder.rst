@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Run 20: Scan Chains in the Clock Tree Order
-==========================================
+===========================================
 
 1 Setup
 =======
@@ -79,7 +79,32 @@ chains, shift mode, slow corner, skew past the shared tree stage)::
 
 Sign-off (``signoff run --record``, the make's own run)::
 
-@@SIGNOFF20@@
+    PASS  27 groups, drc (6103 s, extra rules included) and lvs among them
+    FAIL  antenna     net15703 on Metal2 at _33087_/A (ratio 270.18, at most 200)
+    OPEN  routing     top_layer (the tool: row)
+    SIGNOFF FAIL kivu_tdc (not signed off): 27 passed; failed: antenna;
+                 open: routing
+
+Sign-off's figures against run 19's (slow corner unless stated)::
+
+    Figure                       Run 19          Run 20
+    Setup, func                  +0.280 ns       +0.400 ns (search loop,
+                                                 rd_data[68] to push_data1[27])
+    Hold, func, fast             +0.109 ns       +0.118 ns
+    Hold, shift, fast            +0.109 ns       +0.112 ns
+    Placed cells                 37,974          36,510
+    Cell area                    721,433 um2     697,570 um2
+    Wire length                  2,149,945 um    2,183,577 um
+    Power, sustained workload    59.8 mW         59.8 mW
+    Static IR drop, worst rail   0.40%           0.40%
+    Core clock skew, slow        0.521 ns        0.511 ns
+
+Own checks: cells (decap 12.27%, 0 windows without decap, spare reach
+146.0 um), tm2-spacing, layers, reset-x, MBIST with both faults and the
+clock tree passed; the scan flush passed through all three reordered chains
+on the final netlist, read with ``scan_chains_cts.rpt``. The stricter antenna
+deck failed on the same gate (Ant.b_Metal2, ratio 270.8, two polygons).
+``make signoff`` exited 2.
 
 3 Diagnosis
 ===========

@@ -43,6 +43,8 @@ Run  Record                     Stage         WNS, ns  TNS    Hold, ns Overflow 
                                 sign-off
 19   19_decap_spread.rst        make signoff, +0.280   0      +0.109   0        0     37,974 1,785,566
                                 sign-off
-20   20_scan_reorder.rst        make signoff, @@B@@
+20   20_scan_reorder.rst        make signoff, +0.400   0      +0.112   0        0     36,510 1,761,703
                                 sign-off
+                                (antenna
+                                failed)
 ==== ========================== ============= ======== ====== ======== ======== ===== ====== ===========
