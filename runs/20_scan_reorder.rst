@@ -143,4 +143,22 @@ them after the flow. The ECO reached the same state as run 20's::
     antenna round 2: 1 diode, placed with no cell moved
     check_antennas: 0 net violations
 
-@@RUN21@@
+Sign-off and the own checks on that layout::
+
+    SIGNOFF OPEN kivu_tdc (not signed off): 28 passed; open: routing
+        (drc 4844 s with the extra rules, antenna and lvs among the passed)
+    setup +0.400 ns; hold +0.230 ns slow, +0.118 ns fast (func),
+        +0.112 ns fast (shift); 36,509 placed cells, 697,564 um2
+    antenna (stricter deck): 0 gates over 220
+    cells, tm2-spacing, layers, reset-x, MBIST with both faults: PASS
+    scan-sim through the reordered chains on the final netlist: PASS
+    clock-tree: PASS; skew 0.511 ns slow, 0.333 typical, 0.257 fast;
+        insertion 2.880 ns slow
+
+The sequence exited 0. This layout was not built by one ``make signoff``
+from a clean checkout (the ECO was run again by hand on run 20's routed
+database, and the commit differs from fc1afa9 in the ECO's antenna rounds),
+so it is not the layout of record. It shows that the reorder and the ECO
+change together reach the verdict of run 19 with 1,464 fewer hold buffers
+and 0.12 ns more setup slack. The next clean ``make signoff`` can run with
+``KIVU_SCAN_REORDER=1``.

@@ -105,9 +105,10 @@ What is open:
   ECO left one gate over the router's antenna ratio on a net that the
   reorder does not touch, and sign-off's antenna check failed on it. The
   ECO change that mends it (decap cleared beside such a gate before the
-  second round) was seen to leave no violation on run 20's routed database;
-  the reorder is not yet the default, because no clean `make signoff` has
-  run with both.
+  second round) was run by hand on run 20's routed database: sign-off gave
+  `SIGNOFF OPEN` on the `tool:` row alone, every own check passed, setup
+  +0.400 ns (record of run 20, section 4). The reorder is not yet the
+  default, because no clean `make signoff` has run with both.
 
 ## Release 1.1
 
