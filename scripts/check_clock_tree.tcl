@@ -180,7 +180,7 @@ if {$latest > $insertion_limit} {
 }
 
 # ------------------------------------------------------------------------------
-# Hit-buffer macro clock against its read registers
+# Macro read ports against their read registers
 # ------------------------------------------------------------------------------
 # Read data may pass hold buffers on its way to the register, so the trace
 # follows single-input cells to the first register D pin.
@@ -214,31 +214,64 @@ proc read_register {net} {
     return {}
 }
 
-foreach bank {0 1 2 3} {
-    set macro "u_core.u_hit_buffer.hb_bank$bank.u_macro"
+# The RTL loads port B straight into rd_data (hit buffer) or b_word (FIFO).
+# Any other register first on a B_DOUT bit means logic in front of it, which
+# the leaf budget does not cover, and the check stops.
+set read_ports {
+    hb_bank0  u_core.u_hit_buffer.hb_bank0.u_macro  core_clk  u_core.u_hit_buffer.rd_data*
+    hb_bank1  u_core.u_hit_buffer.hb_bank1.u_macro  core_clk  u_core.u_hit_buffer.rd_data*
+    hb_bank2  u_core.u_hit_buffer.hb_bank2.u_macro  core_clk  u_core.u_hit_buffer.rd_data*
+    hb_bank3  u_core.u_hit_buffer.hb_bank3.u_macro  core_clk  u_core.u_hit_buffer.rd_data*
+    rf_bank0  u_core.u_ro_fifo.rf_bank0.u_macro     ro_clk    u_core.u_ro_fifo.b_word*
+    rf_bank1  u_core.u_ro_fifo.rf_bank1.u_macro     ro_clk    u_core.u_ro_fifo.b_word*
+}
+
+foreach {bank macro bank_clock register_name} $read_ports {
     set clock_pin [get_pins -quiet $macro/B_CLK]
     if {[llength $clock_pin] != 1} {
         stop "no clock pin $macro/B_CLK"
     }
+    set clocks [lmap item [get_property $clock_pin clocks] {get_full_name $item}]
+    if {$clocks ne $bank_clock} {
+        stop "$macro/B_CLK is on {$clocks}, not $bank_clock alone"
+    }
     set macro_arrival [arrival $clock_pin]
+    if {$macro_arrival eq ""} {
+        stop "$macro/B_CLK has no $bank_clock arrival"
+    }
+
     set worst 0.0
     set worst_pin ""
     set found 0
     for {set bit 0} {$bit < 32} {incr bit} {
-        set net [get_nets -quiet -of_objects [get_pins "$macro/B_DOUT\[$bit\]"]]
+        set data_pin [get_pins -quiet "$macro/B_DOUT\[$bit\]"]
+        if {[llength $data_pin] != 1} {
+            stop "no pin $macro/B_DOUT\[$bit\]"
+        }
+        set net [get_nets -quiet -of_objects $data_pin]
         if {$net eq ""} {
-            miss "$macro/B_DOUT\[$bit\] is not connected"
-            continue
+            stop "$macro/B_DOUT\[$bit\] is not connected"
         }
         set register [read_register $net]
         if {$register eq ""} {
-            miss "$macro/B_DOUT\[$bit\] reaches no register"
+            stop "$macro/B_DOUT\[$bit\] reaches no register"
+        }
+        set register_cell [lindex $register 0]
+        if {![string match $register_name $register_cell]} {
+            stop "$macro/B_DOUT\[$bit\] reaches $register_cell, not a read register ($register_name)"
+        }
+        set register_clock [get_pins -quiet -of_objects [get_cells $register_cell] -filter "is_clock"]
+        if {[llength $register_clock] != 1} {
+            stop "no clock pin on $register_cell"
+        }
+        set clocks [lmap item [get_property $register_clock clocks] {get_full_name $item}]
+        if {$clocks ne $bank_clock} {
+            miss "$register_cell is clocked by {$clocks}, not $bank_clock alone"
             continue
         }
-        set register_clock [get_pins -quiet -of_objects [get_cells [lindex $register 0]] -filter "is_clock"]
         set value [arrival $register_clock]
         if {$value eq ""} {
-            miss "[lindex $register 0] has no core_clk arrival"
+            miss "$register_cell has no $bank_clock arrival"
             continue
         }
         incr found
@@ -248,15 +281,17 @@ foreach bank {0 1 2 3} {
             set worst_pin [get_full_name $register_clock]
         }
     }
-    puts [format "clock-tree: %-16s hb_bank%d B_CLK %.3f ns, %2d read registers, worst %.3f ns at %s (limit %.2f)" \
+    puts [format "clock-tree: %-16s %s B_CLK %.3f ns, %2d read registers, worst %.3f ns at %s (limit %.2f)" \
               $corner $bank $macro_arrival $found $worst $worst_pin $leaf_limit]
     if {$found != 32} {
-        miss "hb_bank$bank has $found read registers, not 32"
+        miss "$bank has $found read registers, not 32"
     }
     if {$worst > $leaf_limit} {
-        miss [format "%s hb_bank%d leaf skew %.3f ns over %.2f ns" $corner $bank $worst $leaf_limit]
+        miss [format "%s %s leaf skew %.3f ns over %.2f ns" $corner $bank $worst $leaf_limit]
     }
 }
+puts [format "clock-tree: %-16s A_CLK write ports have no read budget and are judged by sign-off's setup and hold at the macro pins" \
+          $corner]
 
 # ------------------------------------------------------------------------------
 # Clock slew, only where the SDC limits it

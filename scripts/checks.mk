@@ -10,15 +10,15 @@ CHECK_OPENROAD = openroad -no_init -threads $(CHECK_CORES) -exit
 CHECK_PYTHON  ?= $(PYTHON_EXE)
 
 .PHONY: checks checks-bad \
-        check-clock-tree check-clock-tree-bad check-cells check-cells-bad \
-        check-tm2 check-tm2-bad check-antenna check-antenna-bad \
+        check-clock-tree check-clock-tree-bad check-clock-tree-fifo-bad \
+        check-cells check-cells-bad check-tm2 check-tm2-bad check-antenna check-antenna-bad \
         check-reset-x check-reset-x-bad check-mbist check-mbist-bad \
-        check-layers check-layers-bad report-hold-buffers report-setup-paths
+        check-layers check-layers-bad report-hold-buffers report-repair-buffers report-setup-paths
 
 checks: check-clock-tree check-cells check-tm2 check-layers check-reset-x check-mbist check-antenna
 
-checks-bad: check-clock-tree-bad check-cells-bad check-tm2-bad check-reset-x-bad \
-            check-mbist-bad check-antenna-bad check-layers-bad
+checks-bad: check-clock-tree-bad check-clock-tree-fifo-bad check-cells-bad check-tm2-bad \
+            check-reset-x-bad check-mbist-bad check-antenna-bad check-layers-bad
 
 # ==============================================================================
 # Core clock skew, insertion and macro leaf skew
@@ -28,6 +28,7 @@ checks-bad: check-clock-tree-bad check-cells-bad check-tm2-bad check-reset-x-bad
 CLOCK_DB      ?= $(CHECK_RESULTS)/6_final.odb
 CLOCK_SDC     ?= constraints/func.sdc
 CLOCK_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
+CLOCK_SIGNOFF ?= build/signoff
 CLOCK_WORK     = $(CHECK_WORK)/clock
 
 check-clock-tree:
@@ -41,7 +42,7 @@ check-clock-tree:
 	grep '^extract' $(CLOCK_WORK)/extract.log
 	status=0; \
 	for corner in $(CLOCK_CORNERS); do \
-	    spef=$$(ls -t build/signoff/*/parasitics/$$corner.spef 2>/dev/null | head -1); \
+	    spef=$$(ls -t $(CLOCK_SIGNOFF)/*/parasitics/$$corner.spef 2>/dev/null | head -1); \
 	    if [ -n "$$spef" ] && [ "$$spef" -nt $(CLOCK_DB) ]; then \
 	        echo "clock-tree: $$corner parasitics from $$spef"; \
 	    else \
@@ -71,6 +72,24 @@ check-clock-tree-bad:
 	grep -q 'MISS .*clock slew' $(CLOCK_WORK)/bad/check.log
 	grep -q '^clock-tree: FAIL, [0-9]* misses' $(CLOCK_WORK)/bad/check.log
 	@echo "check-clock-tree-bad: PASS, the check fails on the bad case"
+
+# A delay cell ahead of rf_bank1's B_CLK must miss the leaf budget of that bank
+CLOCK_FIFO_BAD_DB ?= $(CHECK_RESULTS)/4_cts.odb
+
+check-clock-tree-fifo-bad:
+	mkdir -p $(CLOCK_WORK)/fifo_bad
+	test -f $(CLOCK_FIFO_BAD_DB) || { echo "clock-tree: FAIL, no database $(CLOCK_FIFO_BAD_DB)"; exit 1; }
+	BAD_INPUT=$(CLOCK_FIFO_BAD_DB) BAD_OUTPUT=$(CLOCK_WORK)/fifo_bad/design.odb \
+	    $(CHECK_OPENROAD) tests/cases/clock_fifo_late/write_bad_db.tcl > $(CLOCK_WORK)/fifo_bad/write.log 2>&1 \
+	    || { grep '^clock-tree\|^Error' $(CLOCK_WORK)/fifo_bad/write.log; exit 1; }
+	grep '^clock-tree' $(CLOCK_WORK)/fifo_bad/write.log
+	! CLOCK_CORNER=slow_1p08V_125C CLOCK_DB=$(CLOCK_WORK)/fifo_bad/design.odb CLOCK_PARASITICS=placement \
+	  CLOCK_SDC=constraints/func.sdc FLOW_HOME=$(CHECK_FLOW) \
+	    $(CHECK_OPENROAD) scripts/check_clock_tree.tcl > $(CLOCK_WORK)/fifo_bad/check.log 2>&1
+	grep '^clock-tree' $(CLOCK_WORK)/fifo_bad/check.log
+	grep -q 'MISS .*rf_bank1 leaf skew' $(CLOCK_WORK)/fifo_bad/check.log
+	grep -q '^clock-tree: FAIL, [0-9]* misses' $(CLOCK_WORK)/fifo_bad/check.log
+	@echo "check-clock-tree-fifo-bad: PASS, the check fails on the bad case"
 
 # ==============================================================================
 # Start utilization, decap, spares
@@ -228,6 +247,18 @@ report-hold-buffers:
 	HOLD_DB=$(HOLD_DB) FLOW_HOME=$(CHECK_FLOW) $(CHECK_OPENROAD) scripts/hold_buffers.tcl \
 	    > $(CHECK_WORK)/hold/report.log 2>&1 || { grep '^hold-buffers\|^Error' $(CHECK_WORK)/hold/report.log; exit 1; }
 	grep '^hold-buffers' $(CHECK_WORK)/hold/report.log
+
+# ==============================================================================
+# Design-repair buffers by the net that their tree serves (a report)
+# ==============================================================================
+REPAIR_DB ?= $(CHECK_RESULTS)/6_final.odb
+
+report-repair-buffers:
+	mkdir -p $(CHECK_WORK)/repair
+	REPAIR_DB=$(REPAIR_DB) REPAIR_TREES=$(CHECK_WORK)/repair/trees.tsv $(CHECK_OPENROAD) scripts/repair_buffers.tcl \
+	    > $(CHECK_WORK)/repair/report.log 2>&1 || { grep '^repair-buffers\|^Error' $(CHECK_WORK)/repair/report.log; exit 1; }
+	grep '^repair-buffers' $(CHECK_WORK)/repair/report.log
+	grep -q '^repair-buffers: [0-9]* buffers in [0-9]* trees, all in groups' $(CHECK_WORK)/repair/report.log
 
 # ==============================================================================
 # Ten worst setup paths at slow by group (a report)
