@@ -13,7 +13,7 @@ source [file join $::env(KIVU_FLOW_DIR) clock_report.tcl]
 
 set ::balance_block      [ord::get_db_block]
 set ::balance_tolerance  0.05
-set ::balance_gate_limit 0.15
+set ::balance_gate_limit 0.10
 set ::balance_early      {}
 set ::balance_max_fanout 8
 set ::balance_count      0

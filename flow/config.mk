@@ -113,10 +113,23 @@ export PRE_RESIZE_TCL          = $(KIVU_FLOW_DIR)/pre_resize.tcl
 # ==============================================================================
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay
 # at 8 sinks. Tree wires are buffered every 100 um, since 200 um saved
-# insertion but cost skew and macro-to-register skew.
+# insertion but cost skew and macro-to-register skew (run 05). The tree
+# builder places 16x buffers only and balances with dummy loads (642 in run
+# 19); here it adds none, and POST_CTS_TCL sizes the leaves to their loads and
+# balances the branches by leaf size instead (clock_sizing.tcl). Branch
+# buffers stay at 16x, because their delays add up to the insertion delay.
+# Compact clock gates are cloned ahead of the tree (clock_gate_split.tcl).
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE     = 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -root_buf sg13g2_buf_16 -dont_use_dummy_load
+export PRE_CTS_TCL             = $(KIVU_FLOW_DIR)/clock_gate_split.tcl
+export KIVU_CLOCK_LEAF_LEAST   = sg13g2_buf_2
+export KIVU_CLOCK_BRANCH_LEAST = sg13g2_buf_16
 
 # Port budgets count from the mean clock arrival, which exists only once the
 # tree is built, so the SDC is read again before timing repair in POST_CTS_TCL,
@@ -129,11 +142,9 @@ export KIVU_SHIFT_SDC         = $(KIVU_ROOT)/constraints/shift.sdc
 export KIVU_SHIFT_HOLD_MARGIN = 0.15
 export POST_CTS_TCL           = $(KIVU_FLOW_DIR)/post_cts.tcl
 # At 1, POST_CTS_TCL orders the scan chains by the clock tree ahead of every
-# hold repair (scan_reorder.tcl). Run 20 built with it cut the hold buffers
-# from 2,143 to about 700, but its ECO left one router antenna violation on a
-# net that the reorder does not touch, so the layout of record (run 19) is
-# built without it.
-export KIVU_SCAN_REORDER     ?= 0
+# hold repair (scan_reorder.tcl), which took the hold buffers from 2,143 to
+# 679 in run 20.
+export KIVU_SCAN_REORDER     ?= 1
 
 # ==============================================================================
 # Timing repair

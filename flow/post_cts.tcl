@@ -19,6 +19,13 @@ report_worst_slack -min
 # Clock balance
 # ------------------------------------------------------------------------------
 source [file join $::env(KIVU_FLOW_DIR) clock_balance.tcl]
+source [file join $::env(KIVU_FLOW_DIR) clock_sizing.tcl]
+sizing_collapse_gates
+sizing_flatten_gates
+sizing_attach_read_ports
+sizing_by_load $::env(KIVU_CLOCK_LEAF_LEAST) $::env(KIVU_CLOCK_BRANCH_LEAST)
+sizing_balance_leaves 6
+sizing_report
 balance_tree
 clock_report
 
@@ -59,3 +66,6 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 clock_report
+
+source [file join $::env(KIVU_FLOW_DIR) clock_tree_levels.tcl]
+tree_levels_report [file join $::env(REPORTS_DIR) clock_tree_levels.rpt]

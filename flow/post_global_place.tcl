@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# post_global_place.tcl : scan stitching and spare cells after placement
+# post_global_place.tcl : scan stitching, ties and spare cells
 # ------------------------------------------------------------------------------
 
 # Macro interface registers held for global placement are legalized with
@@ -15,4 +15,5 @@ if {[info exists ::env(KIVU_SCAN_STITCH_TCL)] && $::env(KIVU_SCAN_STITCH_TCL) ne
     source $::env(KIVU_SCAN_STITCH_TCL)
 }
 
+source [file join $::env(KIVU_FLOW_DIR) tie_merge.tcl]
 source [file join $::env(KIVU_FLOW_DIR) spare_cells.tcl]
