@@ -97,7 +97,8 @@ macro, the synchronized ``ro_rst_n``, window stored with each trigger, and
 ``scan_en`` free in shift mode) were reviewed once more against the
 requirements and the specification alone, by working the cases listed in each
 row. Rows T1 to T14 hold its findings. The two serious ones each got a
-directed bench run, named in the last column. Sixteen further cases came out
+directed bench run, named in the last column, and so did T7 and T13, in a
+bench of their own (``tb/review_extra_tb.sv``). Sixteen further cases came out
 correct, among them a full-lap walk, two FIFO words in one cycle, each reset
 alone and both in each cycle of a transfer, and shift mode with ``scan_en``
 free.
@@ -111,35 +112,68 @@ T1   L counts D turns only if a pending lead    Serious   Both hold in the RTL (
      takes no turn of its own and a full                  the lead in its state, ``chan_derand``     (passes; every stored
      derandomizer drops a push that meets a               drops the push); section 3.3 now states    hit found at lead + G
      pop                                                  them                                       + 1, no assertion)
-T2   Latency without contention is 7 cycles in  Minor     Open: the two sections count from          bench assertion
-     section 3.1 and 6 in section 13                      different edges; wording not yet aligned
-T3   G written as 184 in the search rules and   Minor     Open: wording                              --
-     the interface, though it follows D
+T2   Latency without contention is 7 cycles in  Minor     Closed: ``chan_pair`` has no hit register, ``hit_buffer``
+     section 3.1 and 6 in section 13                      so the path has six stages and the write   assertion in every
+                                                          time is k + 6. Both sections count from    bench run
+                                                          the trailing edge's coarse count to the
+                                                          write time (Specification 3.1, 13)
+T3   G written as 184 in the search rules and   Minor     Closed: the search rules use G, which      --
+     the interface, though it follows D                   follows D as 33 + 24 x D + 7, and the
+                                                          interface gives 184 as the guard at a
+                                                          depth of 6 (Specification 4.3, Ports,
+                                                          Registers and Formats 5.3)
 T4   D chosen for size also costs search        Minor     Noted; the cost (largest complete-burst    --
      margin                                               offset 546 to 498 cycles) is not tested
 T5   ``ACQ_EN`` set during a memory test: the   Serious   Fixed in the RTL under the freeze: no      test=mbist_acq
      channels recorded edges while the writer             edge is recorded while the test runs       (failed before the fix
      was stopped, and their hits were written             (``tdc_core``); sections 8 and 9 state it  with 3,800 cycles
      3,800 cycles after their trailing edges                                                         against 151)
-T6   A pending test request cannot be           Minor     Open: wording                              --
-     withdrawn, and two races are unstated
-T7   ``ro_rst_n`` during a test may clear read  Minor     Open: not tested                           --
-     registers that the test uses
-T8   A cleared readout pointer is seen by the   Minor     No harm found (the synchronous clear       test=reset_ro
-     core for one cycle before its clear                  follows); wording open
-T9   The interface counts overwrites from the   Minor     Open: wording                              --
-     search start, the specification from
-     eligibility
-T10  The written count used by a walk is not    Minor     Open: wording                              test=mbist (mutant 10
-     defined per trigger                                                                             kill exercises it)
-T11  Age saturation value and the observable    Minor     Open: wording                              test=stall
-     late boundary are not given
-T12  Same-cycle window writes, two-frame window Minor     Open: wording                              --
-     changes and HIT_LIMIT changes in a walk
-T13  Queue margin leaves out the wait behind a  Minor     Open: not tested                           --
-     trigger with another window
-T14  Gray-bus skew, functional case settings    Minor     Open; the Gray buses are judged by         signoff crossings
-     and shift-mode port budgets are unstated             sign-off's crossing check
+T6   A pending test request cannot be           Minor     Closed: a request leaves its wait only on  test=reset_core
+     withdrawn, and two races are unstated                an empty path or at a core reset, triggers (request cleared),
+                                                          that arrive after it is registered are     test=mbist_ro_reset
+                                                          dropped, and ``ro_rst_n`` while it waits   (ro_rst_n while
+                                                          empties the path (Specification 8, Ports,  waiting)
+                                                          Registers and Formats 9)
+T7   ``ro_rst_n`` during a test may clear read  Minor     Closed: ``ro_rst_n`` clears no register    test=mbist_ro_reset
+     registers that the test uses                         that the test reads, so the test runs on   (passes; fails with
+                                                          with its result, and the trigger path      +pulse=core, which
+                                                          restarts at event 0 (Specification 8,      puts a core reset in
+                                                          Ports, Registers and Formats 9)            place of each readout
+                                                                                                     reset)
+T8   A cleared readout pointer is seen by the   Minor     Closed: the cleared pointer can be seen    test=reset_ro
+     core for one cycle before its clear                  one cycle early, and the synchronous clear
+                                                          then resets the search, the pointers and
+                                                          both flags before any word is read
+                                                          (Specification 6.1)
+T9   The interface counts overwrites from the   Minor     Closed: both documents count overwrites    --
+     search start, the specification from                 from eligibility (Ports, Registers and
+     eligibility                                          Formats 5.3)
+T10  The written count used by a walk is not    Minor     Closed: a walk may read the entries        test=mbist (mutant 10
+     defined per trigger                                  written before its recorded pointer since  kill exercises it)
+                                                          reset or the end of a test, counted as the
+                                                          written count less the trigger's own
+                                                          writes (Specification 4.3)
+T11  Age saturation value and the observable    Minor     Closed: the age is 1 in the cycle after T  test=stall
+     late boundary are not given                          and stops at 4,095, and a search that
+                                                          starts at T + 2,049 or later is late
+                                                          (Specification 4.3, Ports, Registers and
+                                                          Formats 5.3)
+T12  Same-cycle window writes, two-frame window Minor     Closed: a trigger takes the window         --
+     changes and HIT_LIMIT changes in a walk              registers of its arrival cycle and can get
+                                                          a mixed window between two frames, and an
+                                                          event takes ``HIT_LIMIT`` when its search
+                                                          starts (Specification 4.3, Ports,
+                                                          Registers and Formats 10)
+T13  Queue margin leaves out the wait behind a  Minor     Closed: the wait in the queue includes the test=queue_windows
+     trigger with another window                          rest of the head's wait for eligibility,   (passes; fails with
+                                                          and rows of matches lengthen the walk      +offset=1023, which
+                                                          (Specification 4.4)                        puts the first pair's
+                                                                                                     second trigger beyond
+                                                                                                     its margin)
+T14  Gray-bus skew, functional case settings    Minor     Closed: one core period bounds every       signoff crossings and
+     and shift-mode port budgets are unstated             crossing, and the case settings of both    sdc (run 19)
+                                                          modes and the shift-mode port budgets are
+                                                          given (Specification 13)
 ==== ========================================== ========= ========================================== ======================
 
 4 Surviving Mutants
@@ -187,3 +221,44 @@ against their read registers by ``flow/clock_balance.tcl``. On runs 18 and 19
 ``make check-clock-tree`` reads at most 0.085 ns between a hit-buffer clock
 pin and its read registers at the slow corner. The readout-FIFO banks are not
 covered by that check.
+
+
+
+6 Review of the Power and Area Recovery Plan
+============================================
+
+One review pass read the recovery plan for release 1.2 and found the four
+cases listed below.
+
+==== ========================================== ========= ========================================== ======================
+ID   Case                                       Severity  Fix                                        Covered by
+==== ========================================== ========= ========================================== ======================
+P1   The search loop (``rd_data`` to            Serious   Setup target of at least +0.40 ns. Each    The run 21 record
+     ``hit_count``, +0.280 ns in run 19) is               tree change reports the search loop and    (tree changes at
+     launched by registers behind the four                the gating checks at the four read gates   global route) and the
+     hit-buffer read clock gates, whose enable            at global route, against run 19's figures  setup slack of the
+     comes from the same loop. Leaf resizing              at the same stage                          release 1.2 sign-off
+     moves the gate-to-register clock stage by
+     0.1 ns or more, and tree changes judged
+     without setup could give away that margin
+P2   The readout-FIFO read ports' B_CLK stood   Serious   Each FIFO bank's read registers under one  ``make check-clock-tree``,
+     0.157 ns from their read registers in run            leaf parent with its B_CLK. The own        extended to the FIFO
+     05 (limit 0.15 ns), and only the core tree           clock-tree check covers the read ports.    read ports, and its
+     was to change. A write-port clock pin has            Write ports are judged by sign-off's setup failing case
+     no read budget behind the 0.15 ns                    and hold at the macro pins
+P3   Smaller repeater inputs at the end of      Moderate  Repeaters sized to the wire that they      Global-route antenna
+     longer runs raise antenna ratios (400 um             drive, and antenna repairs on clock nets   count in the run 21
+     into a buf_4 input is near 250 against               reported for each tree change              record, sign-off
+     200). Run 20 failed sign-off on one                                                             antenna and the
+     antenna violation                                                                               stricter deck
+                                                                                                     (``make check-antenna``)
+                                                                                                     at release 1.2
+P4   A repeater spacing of 200 um raised skew   Moderate  Spacing judged on skew and macro-pin skew  ``make check-clock-tree``
+     by 0.104 ns and the worst SRAM clock pin             as well. Skew at most 0.52 ns, insertion   at every corner, and
+     to 0.206 ns (run 05), and a skew target of           at most 3.0 ns, macro clock pins at most   sign-off hold at
+     0.55 ns would let margin go                          0.15 ns and hold at the fast corner at     release 1.2
+                                                          least +0.10 ns in each mode
+==== ========================================== ========= ========================================== ======================
+
+Run 21 and the release 1.2 sign-off have not been made yet, so the last
+column names where each fix is to be checked.

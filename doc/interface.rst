@@ -1,6 +1,6 @@
-====================================
+=====================================
 Kivu-TDC Ports, Registers and Formats
-====================================
+=====================================
 
 1 Overview
 ==========
@@ -159,21 +159,30 @@ trigger latency is 1,023 cycles (8.7 us). WIDTH 0 gives events with no hits.
 ----------------
 
 A trigger becomes eligible at the later of its arrival and coarse time
-T - OFFSET + WIDTH + 184, when every hit of the window has been written. Its search
-starts once it is eligible and the previous event has been formed. The search reads
-the buffer from the newest entry written before the trigger became eligible back to
-the oldest, and stops at the first of these:
+T - OFFSET + WIDTH + 184, when every hit of the window has been written. The 184
+cycles are the search guard, which follows from the chip's derandomizer depth of
+6 entries (Kivu-TDC Specification, section 3.3). Its search starts once it is
+eligible and the previous event has been formed. The search reads the buffer from
+the newest entry written before the trigger became eligible back to the oldest,
+and stops at the first of these:
 
 - an entry whose leading time is more than 184 coarse cycles older than the window's
   start, because no older entry can lie in the window;
 - the oldest entry written since reset or since the end of a memory test;
-- an entry that the writer has overwritten since the search started, which sets
-  TRL_TRUNC;
-- a match beyond the programmed ``HIT_LIMIT``, which sets TRL_TRUNC.
+- an entry that the writer has overwritten since the trigger became eligible, or
+  may overwrite as it is read, which sets TRL_TRUNC;
+- a match beyond ``HIT_LIMIT`` as it stands when the search starts, which sets
+  TRL_TRUNC.
 
-A trigger that is more than 2,048 core cycles old when its search starts gives an
-event with no hits and HDR_LATE and TRL_LATE set. The age saturates, so a long
-readout stall never makes an old trigger look new.
+Writes are counted from eligibility, so the time that an eligible trigger waits in
+the queue counts against the buffer's 2,048 entries just as the search does.
+
+A trigger's age is 1 in the core cycle after coarse time T and counts up to 4,095,
+where it stops. A trigger whose search starts at coarse time T + 2,049 or later is
+more than 2,048 cycles old and gives an event with no hits and HDR_LATE and
+TRL_LATE set. Because the age stops rather than wraps, a long readout stall never
+makes an old trigger look new. An event whose header is transferred within 2,048
+core cycles (17.4 us) of T is never late.
 
 5.4 Event format
 ----------------
@@ -317,6 +326,20 @@ new request clears ``MBIST_DONE``, ``MBIST_FAIL`` and ``MBIST_RESULT``. While th
 test runs, no edge is recorded, even if ``CTRL.ACQ_EN`` is written to 1 during the
 test, and an event whose window lies in the test carries no hits from that time.
 
+A request cannot be withdrawn. Later writes to ``CTRL`` leave it waiting, and only
+``core_rst_n`` clears it. Triggers are dropped from the request on, so a request
+written while ``ACQ_EN`` is set drops every trigger until ``ACQ_EN`` is written 0,
+and an event still in the readout FIFO must be read out before the test starts. A
+trigger sampled within 10 core cycles (85 ns) of the rising edge of ``spi_cs_n``
+that ends the request frame is either served before the test or dropped. Earlier
+triggers are served and later ones dropped.
+
+``ro_rst_n`` while a request waits empties the trigger queue and the readout FIFO,
+so the test starts as soon as ``ACQ_EN`` is 0 and the channels are empty.
+``ro_rst_n`` during the test neither stops it nor changes its result. It clears the
+trigger path as listed in section 7.1, so the next event has event number 0 and no
+HDR_LOST for the triggers that the test dropped before the reset.
+
 The hit-buffer banks are tested through their write port and their read port. The
 readout FIFO banks are tested through their write port only. Their read port is
 exercised by every readout.
@@ -338,7 +361,18 @@ Trigger arrives during a search                 Queued with its own T, offset an
 Trigger arrives with the queue full             Dropped; HDR_LOST on the next queued one
 SPI write to a window register while triggers   Queued triggers keep their stored window;
 are queued                                      the new value applies to later triggers
-SPI write while a memory test runs              Applied; a write of MBIST_START is ignored
+Trigger entering the core domain in the cycle   The trigger takes the old value. One sampled
+in which a window write is applied              within 10 core cycles (85 ns) of the rising
+                                                edge of ``spi_cs_n`` that ends the frame can
+                                                take either value
+Offset and width changed by two frames          A trigger that enters between the two frames
+                                                takes the new value of one and the old value
+                                                of the other. Clearing ``TRIG_EN`` during the
+                                                change avoids such an event
+``HIT_LIMIT`` written while triggers are        Each event takes the limit in force when its
+queued or an event is searched                  search starts; the event being searched keeps
+                                                its limit
+SPI write while a memory test waits or runs     Applied; a write of MBIST_START is ignored
 Two frames without 200 ns between them          Not supported
 ``ro_rst_n`` during an event                    Event abandoned; the first word after the
                                                 reset is a new header

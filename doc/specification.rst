@@ -85,7 +85,9 @@ drives.
 
 The hit path is a chain of registers with no stall except at the merge. The
 stages for a trailing edge in core cycle k are listed below. Rk is the rising
-edge that starts cycle k.
+edge that starts cycle k. ``chan_pair`` has no register of its own in this
+chain: it offers the hit from the derandomizer entry in the same cycle
+(section 3.3).
 
 ===== ========================================== ============ =================
 Stage Register                                   Loads at     Unit
@@ -94,17 +96,18 @@ Stage Register                                   Loads at     Unit
 2     Capture register, no logic in front        R(k+2)       ``chan_capture``
 3     Stamped edge, time corrected               R(k+3)       ``chan_capture``
 4     Derandomizer entry                         R(k+4)       ``chan_derand``
-5     Pair output register                       R(k+5)       ``chan_pair``
-6     Group winner                               R(k+6)       ``merge_group``
-7     Merge output, presented to port A          R(k+7)       ``merge_top``
+5     Group winner                               R(k+5)       ``merge_group``
+6     Merge output, presented to port A          R(k+6)       ``merge_top``
 ===== ========================================== ============ =================
 
 The write time of a hit is the coarse count of the cycle in which
 ``hit_buffer`` presents it to port A, and the bank stores it at the end of that
-cycle. Without contention the write time is therefore k + 7, seven cycles after
-the trailing edge. The requirement allows 9 cycles, which leaves two cycles for
-a register on the merge route to the hit buffer should placement need one.
-Such a register adds one cycle to L in section 3.3.
+cycle, at R(k+7). Without contention the write time is therefore k + 6, six
+cycles after the trailing edge. The latency budgets of section 13 count the
+same way, from the coarse count of the trailing edge to the write time. The
+requirement allows 9 cycles, which leaves three cycles for registers on the
+merge route to the hit buffer should placement need them. Each such register
+adds one cycle to L in section 3.3.
 
 The stamp in stage 3 subtracts the delay of stages 1 and 2 from the coarse
 count, so the time follows the definition in Kivu-TDC Ports, Registers and
@@ -233,7 +236,10 @@ cycles of section 2.1.
 4.3 Search rules
 ----------------
 
-The search follows the rules below, with G = 184 cycles (section 3.3).
+The search follows the rules below. G is the write-time bound of section 3.3,
+33 + 24 x D + 7 cycles, which is 184 cycles at the chip's depth of 6.
+``tdc_core`` passes the same G to ``trig_queue`` and ``win_search``, so every
+rule below moves with the depth.
 
 1. The offset and width in force when a trigger enters the core domain are
    stored with it in ``trig_queue`` and apply to it, whatever is written to
@@ -241,7 +247,7 @@ The search follows the rules below, with G = 184 cycles (section 3.3).
 2. The write time of every hit exceeds its leading coarse time by at most G
    (section 3.3).
 3. A trigger becomes eligible at the later of its arrival and
-   T - offset + width + 184, so every in-window hit is stored by then. The queue
+   T - offset + width + G, so every in-window hit is stored by then. The queue
    decides this from the trigger's age, which counts cycles from its arrival,
    so no modular comparison is needed. At that moment the queue records the
    write pointer, and the walk starts there. Entries written later are newer
@@ -250,13 +256,21 @@ The search follows the rules below, with G = 184 cycles (section 3.3).
    written since its recorded pointer, saturating at 2,048. The walk stops at
    the first of these entries:
 
-   - a hit older than T - offset - 184, because every older entry lies before
+   - a hit older than T - offset - G, because every older entry lies before
      the window;
    - an entry whose slot the writer has reused, or may reuse at the edge that
      reads it, judged from that count plus the entries already walked (lap
      guard);
    - an entry not written since reset or since the end of a memory test;
    - a match beyond ``HIT_LIMIT``.
+
+   The last two limits are set per trigger. The entries that a walk may read
+   are those written before its recorded pointer since reset or since the end
+   of a memory test. The search counts them as the buffer's written count, at
+   the cycle of the read, less the trigger's own count of writes since its
+   pointer, and one entry less once the written count has saturated. The
+   hit limit is the value of ``HIT_LIMIT`` when the search of the event
+   starts. It is not stored with the trigger.
 
    A lap-guard stop or the hit limit sets TRL_TRUNC. Because the count
    saturates, a walk held by the readout for any length of time stops at the
@@ -265,8 +279,10 @@ The search follows the rules below, with G = 184 cycles (section 3.3).
    range and are never read out.
 6. Entries at or after the recorded pointer are masked, so a word written in
    the same cycle as its read is never used.
-7. A trigger whose age exceeds 2,048 cycles when its walk would begin gives an
-   empty event with HDR_LATE and TRL_LATE set. The age counter saturates, so a
+7. A trigger whose age exceeds 2,048 cycles when its search starts gives an
+   empty event with HDR_LATE and TRL_LATE set. The age is 1 in the cycle after
+   the trigger's arrival at coarse count T, so a late search starts at
+   T + 2,049 or later. The age counter has 12 bits and stops at 4,095, so a
    long readout stall can never make an old trigger look new.
 8. The readout FIFO takes at most two words per cycle, one for each macro.
    When a row holds more matches than there are free write slots, the search
@@ -276,44 +292,76 @@ The search follows the rules below, with G = 184 cycles (section 3.3).
 4.4 Walk reach and margin
 -------------------------
 
-The walk reads four entries per cycle while the writer adds at most one. If
-q words have been written since the recorded pointer when the walk starts, the
-walk at distance d has taken d / 4 cycles, and the writer reaches that entry's
-slot when q + d / 4 = 2,048 - d. The reach is therefore
+The walk reads four entries per cycle while the writer adds at most one. A
+row with more matches than the readout FIFO can take (rule 8) costs more: at
+full rate every row of the window holds four matches and takes three cycles,
+two to pass its words and one to read the next row again. A walk of D entries
+over a window of width w therefore takes D / 4 + w / 2 cycles at full rate.
 
-    d = 0.8 x (2,048 - q)
+If q words have been written since the recorded pointer when the walk starts,
+the writer reaches the slot of the entry at distance d once the words written
+since the pointer reach 2,048 - d. The walk reaches its last entry before the
+writer does, and its event is complete, when
 
-which is 1,638 entries for a walk that starts at once.
+    q + 1.25 x D + w / 2 <= 2,048
 
-At full rate one entry is written per cycle. A walk covers the entries from its
+For a narrow window that starts at once this gives a reach of
+0.8 x 2,048 = 1,638 entries. The bound neglects the write latency of the hits
+themselves, which ends a walk a few entries early, so it errs on the safe
+side.
+
+At full rate one entry is written per cycle, so q is the wait in cycles from
+eligibility to the start of the walk. A walk covers the entries from its
 recorded pointer back to the first hit older than T - offset - G, which is
-max(offset + G, width + 2G) entries. The longest walk is
-offset + G = 1,023 + 184 = 1,207 entries (302 cycles at four entries per
-cycle). It leaves 1,638 - 1,207 = 431 entries of margin, which at 0.8 entries
-per cycle is 539 cycles (4.6 us) of queueing or readout hold before an event is
-truncated.
+D = max(offset + G, width + 2G) entries. The longest walk is
+offset + G = 1,023 + 184 = 1,207 entries, which takes 302 cycles for a narrow
+window and 430 cycles at width 255. It may be preceded by
+2,048 - 1,509 - w / 2 cycles of queueing or readout hold, which is 539 cycles
+(4.6 us) for a narrow window and 411 cycles (3.5 us) at width 255, before its
+event is truncated.
 
-The margin sets how many walks can wait in the queue at full rate. At the
-largest offset a trigger can wait behind one walk of 302 cycles and still be
-complete. Behind two or more such walks its event ends with TRL_TRUNC. At the
-reset offset of 200 cycles and width of 50 cycles a walk covers
-width + 2G = 418 entries (105 cycles) and the margin grows to 1,525 cycles, so
-all eight queued triggers are served complete. A trigger that waits longer than
-2,048 cycles is answered as late (rule 7).
+The allowed wait sets how many walks can wait in the queue at full rate. At
+the largest offset a trigger can wait behind one walk of the same window and
+still be complete while the width is at most about 237 cycles. Behind two or
+more such walks its event ends with TRL_TRUNC. At the reset offset of 200
+cycles and width of 50 cycles a walk covers width + 2G = 418 entries
+(130 cycles) and the allowed wait is 1,500 cycles, so all eight queued
+triggers are served complete. A trigger that waits longer than 2,048 cycles
+is answered as late (rule 7).
+
+Walks start in the order of the triggers, and a trigger at the head of the
+queue holds the search until it is eligible. A trigger that is eligible on
+arrival but queued behind one that is not therefore also waits for the rest
+of that trigger's wait for eligibility, which is up to width + G - offset =
+439 cycles at offset 0 and width 255. The wait in the queue is thus the
+remaining eligibility wait at the head plus the walks ahead, and each
+trigger's allowed wait follows from its own window. The table below gives the
+case of a trigger queued behind one at offset 0 and width 255, whose walk
+covers 623 entries in about 284 cycles. The second trigger arrives 59 cycles
+after the first, because a window write lies between them, so it waits
+439 - 59 + 284 = 664 cycles.
+
+================================ =================== ============ =============================
+Second trigger                   Allowed wait        Wait         Event, test=queue_windows
+================================ =================== ============ =============================
+Offset 600, width 255            940 cycles          664 cycles   complete
+Offset 1,023, width 255          411 cycles          664 cycles   TRL_TRUNC, 254 of 255 hits
+================================ =================== ============ =============================
 
 In a burst of eight triggers 25 ns apart at full rate, the last trigger waits
-for the seven walks ahead of it, each of (offset + G) / 4 cycles, while its
-count of written words grows by one per cycle. Its own walk of offset + G
-entries stays within the reach when
+for the seven walks ahead of it, each of D / 4 + w / 2 cycles, while its count
+of written words grows by one per cycle. Its own walk stays complete when
 
-    0.8 x (2,048 - 7 x (offset + G) / 4) >= offset + G
+    7 x (D / 4 + w / 2) + 1.25 x D + w / 2 <= 2,048
 
-which reduces to 3 x (offset + G) <= 2,048, so offset + G <= 682 and the
-offset is at most 498 cycles. The limit holds at every width, because
-width + 2G is at most 623 entries. It neglects the 175 ns over which the
-triggers arrive and assumes that the readout never holds the search. At larger
-offsets the later events of a burst can end with TRL_TRUNC, and the lap guard
-still keeps every hit that they carry correct.
+which reduces to 3 x D + 4 x w <= 2,048. For a narrow window offset + G may
+reach 682, so the offset is at most 498 cycles. Each cycle of width takes
+4 / 3 of a cycle off the offset, which leaves an offset of at most 365 cycles
+at width 100. At widths above about 135 cycles no burst of eight is complete
+at full rate, because D is at least width + 2G. The limit neglects the 175 ns
+over which the triggers arrive and assumes that the readout never holds the
+search. Beyond it the later events of a burst can end with TRL_TRUNC, and the
+lap guard still keeps every hit that they carry correct.
 
 5 Triggers, Events and Readout
 ==============================
@@ -375,6 +423,16 @@ Review, section 1, case S4). The clear must be synchronous because the search
 drives port B of the hit-buffer banks, whose contents ``ro_rst_n`` keeps, and
 the FIFO write side drives port A of the FIFO banks. An asynchronous clear
 there could change a macro input inside its setup or hold window.
+
+The FIFO read pointers, which either pin clears asynchronously on the readout
+side, reach the core through their own synchronizers. These can resolve one
+cycle ahead of the synchronized ``ro_rst_n``, and for that cycle the write
+side compares a cleared read pointer with its old write pointers, so its free
+count and empty flag can be wrong. The synchronous clear follows in the next
+cycle and resets the search, the write pointers and both flags, while the
+read side stays in reset. No word is therefore written over one still to be
+read, and a waiting memory test can at most leave its wait one cycle early,
+which the reset would have allowed anyway.
 
 ``core_rst_n`` itself asserts asynchronously, so it can cut a macro access
 short. No harm follows, because the written count and the FIFO pointers are
@@ -470,6 +528,25 @@ because their hits could only wait for the stopped writer beyond the
 write-time bound of section 3.3. Events whose windows lie in the test
 therefore carry no hits from that time. The status and result bits
 are defined in Kivu-TDC Ports, Registers and Formats, section 9.
+
+A request cannot be withdrawn. ``mbist`` leaves its wait only when the path
+is empty or ``core_rst_n`` clears it, and a second request while one waits or
+runs is ignored. Triggers are dropped from the cycle after the request is
+registered, so a trigger that enters the core domain before that cycle is
+queued and served before the test, and any later one is dropped. A request
+made while ``CTRL.ACQ_EN`` is set therefore drops every trigger until
+``ACQ_EN`` is written 0, and one made while an event waits in the readout
+FIFO drops them until the readout has taken it.
+
+``ro_rst_n`` neither stops the test nor changes its result. The test reads
+the hit-buffer banks through the search's read registers, which only
+``core_rst_n`` clears and which load under the test's own read enable while
+the search is idle, and the FIFO banks through port-A read registers that
+have no reset. While a request waits, ``ro_rst_n`` empties the trigger queue,
+the search and the readout FIFO, so the test starts as soon as ``ACQ_EN`` is 0
+and the channels are empty. It clears the trigger path as in section 6.1, so
+the triggers that the test dropped before the reset set no HDR_LOST, and event
+numbers start again at 0.
 
 9 Scan
 ======
@@ -833,6 +910,23 @@ for hold. Macro inputs need 1.0 to 1.16 ns of hold at the slow corner and up to
 The interpolator outputs arrive 3.0 ns after the clock edge, which leaves about
 5 ns for the wire to the capture registers and their setup.
 
+Every signal that crosses from one clock domain into another must reach its
+first register within one core period (8.5 ns) of its launch, with the clock
+latencies left out. The bits of a Gray pointer then arrive within one period
+of one another, so a reader never samples a mix of two codes. The bound
+covers the FIFO pointers, ``TRIG_EN``, the SPI frame toggles and the words
+that are read only behind a synchronized pointer or toggle. The reset pins
+get 19.5 ns and ``spi_cs_n`` 53.5 ns to their synchronizers, which is the
+board's input delay plus one core period, and the read word gets 100 ns to
+the ``spi_miso`` pad.
+
+The functional analysis holds ``test_mode`` and ``scan_en`` at 0. The
+shift-mode analysis holds ``test_mode`` at 1 and leaves ``scan_en`` free
+(section 9), with one test clock of 50 ns at the ``core_clk`` pad, 1.5 ns of
+setup uncertainty and 0.05 ns of hold uncertainty. Against that clock every
+input has an input delay of 2 to 20 ns and every output an output delay of
+0 to 20 ns.
+
 The readout outputs must be valid 12 ns after ``ro_clk`` at the pad into 10 pF.
 With the resulting output delay of 25 - 12 = 13 ns and 0.75 ns of uncertainty, 11.25 ns remain for the
 ``ro_clk`` pad and tree, the output register, the scan-out selector and the
@@ -850,7 +944,7 @@ SRAM clock to read register           8.245 ns              7.47 ns, 0.78 ns lef
 Search loop                           8.245 ns              4.8 ns before hold padding   +0.280 ns, run 19 (worst
                                                                                          path of the chip)
 Interpolator to capture register      5.245 ns after launch about 5 ns left              met, run 19
-Trailing edge to write, no contention 9 cycles              7 cycles                     6, bench assertion
+Trailing edge to write, no contention 9 cycles              6 cycles                     6, bench assertion
 Trailing edge to write, under load    G - W = 151 cycles    L = 151 cycles               bench assertion,
                                                                                          test=derand_bound
 Merge throughput per channel          4,900 khits/s         4,902 khits/s                4,901, test=workload

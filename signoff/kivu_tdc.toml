@@ -162,6 +162,12 @@ top      = "kivu_tdc_tb"
 files    = ["model/kivu_model.sv", "tb/kivu_tdc_tb.sv"]
 plusargs = ["+test=derand_bound", "+test=mbist_acq"]
 
+# Readout reset within a memory test, and queued triggers of mixed windows
+[[extra_bench]]
+top      = "review_extra_tb"
+files    = ["model/kivu_model.sv", "tb/review_extra_tb.sv"]
+plusargs = ["+test=mbist_ro_reset", "+test=queue_windows"]
+
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
