@@ -18,6 +18,12 @@ set ::balance_early      {}
 set ::balance_max_fanout 8
 set ::balance_count      0
 
+# The search loop (rd_data to hit_count) is the design's worst setup path and
+# is launched by the registers behind the hit buffer's read gates, so those
+# gates aim 0.15 ns ahead of the clock's median. Paths into rd_data come from
+# the macros' read ports, whose clock pins follow the same registers.
+set ::balance_gate_offsets {{u_hit_buffer\.g_read} -0.15}
+
 proc balance_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -121,7 +127,13 @@ proc balance_gates {} {
         if {[llength $values] == 0 || ![info exists ::balance_target($clock_name)]} {
             continue
         }
-        set late [expr {[clock_mean $values] - $::balance_target($clock_name)}]
+        set offset 0.0
+        foreach {pattern value} $::balance_gate_offsets {
+            if {[regexp $pattern [$inst getName]]} {
+                set offset $value
+            }
+        }
+        set late [expr {[clock_mean $values] - $::balance_target($clock_name) - $offset}]
         if {$late < -$::balance_gate_limit} {
             lappend ::balance_early [list [$inst getName] CLK]
             continue
@@ -376,7 +388,7 @@ proc balance_tree {} {
     puts "Clock balance: [balance_split_fanout] clock nets split to 8 loads or fewer"
     balance_legalize
 
-    for {set round 1} {$round <= 4} {incr round} {
+    for {set round 1} {$round <= 6} {incr round} {
         balance_targets
         set ::balance_early {}
         set moved [balance_gates]

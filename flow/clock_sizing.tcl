@@ -170,6 +170,17 @@ proc sizing_flatten_gates {} {
         if {$count <= $::sizing_fanout || [llength $buffers] <= [expr {($count + $::sizing_fanout - 1) / $::sizing_fanout + 1}]} {
             continue
         }
+        # One place left on each leaf for a macro read clock, where the root
+        # can still drive every leaf
+        set groups [expr {($count + $::sizing_fanout - 2) / ($::sizing_fanout - 1)}]
+        if {$groups > $::sizing_fanout} {
+            set groups [expr {($count + $::sizing_fanout - 1) / $::sizing_fanout}]
+        }
+        if {$groups > $::sizing_fanout} {
+            continue
+        }
+        set size [expr {($count + $groups - 1) / $groups}]
+
         set xs {}
         set ys {}
         foreach iterm $leaves {
@@ -185,9 +196,6 @@ proc sizing_flatten_gates {} {
             $iterm disconnect
         }
         set keyed [lsort -integer -index 0 $keyed]
-        # One place left on each leaf for a macro read clock
-        set groups [expr {($count + $::sizing_fanout - 2) / ($::sizing_fanout - 1)}]
-        set size [expr {($count + $groups - 1) / $groups}]
 
         set name [string map {. _ \\ {} [ {} ] {}} [$inst getName]]
         set root [odb::dbInst_create $::sizing_block $master "clkbuf_gate_${name}"]

@@ -26,6 +26,7 @@ sizing_attach_read_ports
 sizing_by_load $::env(KIVU_CLOCK_LEAF_LEAST) $::env(KIVU_CLOCK_BRANCH_LEAST)
 sizing_balance_leaves 6
 sizing_report
+estimate_parasitics -placement
 balance_tree
 clock_report
 
