@@ -13,7 +13,7 @@ source [file join $::env(KIVU_FLOW_DIR) clock_report.tcl]
 
 set ::balance_block      [ord::get_db_block]
 set ::balance_tolerance  0.05
-set ::balance_gate_limit 0.10
+set ::balance_gate_limit $::env(KIVU_GATE_LIMIT)
 set ::balance_early      {}
 set ::balance_max_fanout 8
 set ::balance_count      0
@@ -22,7 +22,7 @@ set ::balance_count      0
 # is launched by the registers behind the hit buffer's read gates, so those
 # gates aim 0.15 ns ahead of the clock's median. Paths into rd_data come from
 # the macros' read ports, whose clock pins follow the same registers.
-set ::balance_gate_offsets {{u_hit_buffer\.g_read} -0.15}
+set ::balance_gate_offsets [list {u_hit_buffer\.g_read} $::env(KIVU_READ_GATE_OFFSET)]
 
 proc balance_driver {net} {
     foreach iterm [$net getITerms] {
@@ -138,7 +138,11 @@ proc balance_gates {} {
             lappend ::balance_early [list [$inst getName] CLK]
             continue
         }
-        if {$late < $::balance_gate_limit} {
+        # A gate that has had a delay stage stays below it, so that the
+        # rounds cannot move it up and down again
+        if {$late < $::balance_gate_limit
+            || ($::env(KIVU_GATE_STAY) && [info exists ::balance_delayed([$inst getName])]
+                && ![regexp {u_hit_buffer\.g_read} [$inst getName]])} {
             continue
         }
         set parent [balance_parent_net [$clock_iterm getNet]]
@@ -159,6 +163,7 @@ proc balance_delay_early {} {
     set count 0
     foreach item $::balance_early {
         lassign $item inst_name pin_name
+        set ::balance_delayed($inst_name) 1
         set pin [sta::find_pin "$inst_name/$pin_name"]
         lassign [sta::pin_location $pin] x y
         incr ::balance_count
@@ -388,7 +393,7 @@ proc balance_tree {} {
     puts "Clock balance: [balance_split_fanout] clock nets split to 8 loads or fewer"
     balance_legalize
 
-    for {set round 1} {$round <= 6} {incr round} {
+    for {set round 1} {$round <= $::env(KIVU_GATE_ROUNDS)} {incr round} {
         balance_targets
         set ::balance_early {}
         set moved [balance_gates]

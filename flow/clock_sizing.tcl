@@ -405,6 +405,28 @@ proc sizing_by_load {leaf_least branch_least} {
     return $changed
 }
 
+# A late leaf at the largest size moves one stage up the tree, onto the net
+# that drives its parent, where a tree buffer drives that net and it has room.
+# A gate's output is never taken, since the gate is a weak driver.
+proc sizing_leaf_up {inst} {
+    set input [sizing_input_iterm $inst]
+    set parent [sizing_driver [$input getNet]]
+    if {$parent eq "NULL" || ![sizing_is_tree_buffer [$parent getInst]]} {
+        return 0
+    }
+    set grand [sizing_input_iterm [$parent getInst]]
+    if {$grand eq "NULL" || [llength [sizing_loads [$grand getNet]]] >= $::sizing_fanout} {
+        return 0
+    }
+    set grand_driver [sizing_driver [$grand getNet]]
+    if {$grand_driver eq "NULL" || ![sizing_is_tree_buffer [$grand_driver getInst]]} {
+        return 0
+    }
+    $input disconnect
+    $input connect [$grand getNet]
+    return 1
+}
+
 proc sizing_balance_leaves {rounds} {
     set total 0
     for {set round 1} {$round <= $rounds} {incr round} {
@@ -418,6 +440,7 @@ proc sizing_balance_leaves {rounds} {
         }
         set up 0
         set down 0
+        set lifted 0
         foreach item [sizing_tree_buffers] {
             lassign $item inst kind leaves
             if {$kind ne "leaf"} {
@@ -447,15 +470,105 @@ proc sizing_balance_leaves {rounds} {
             } elseif {$offset > $::sizing_tolerance && $step < [llength $::sizing_ladder] - 1} {
                 replace_cell [$inst getName] [lindex $::sizing_ladder [expr {$step + 1}]]
                 incr up
+            } elseif {$::env(KIVU_CLOCK_LIFT) && $offset > 2 * $::sizing_tolerance + 0.05 && [sizing_leaf_up $inst]} {
+                incr lifted
             }
         }
-        incr total [expr {$up + $down}]
-        puts "Clock sizing round $round: $down leaves one size down, $up one size up"
-        if {$up + $down == 0} {
+        incr total [expr {$up + $down + $lifted}]
+        puts "Clock sizing round $round: $down leaves one size down, $up one size up, $lifted one stage up"
+        if {$up + $down + $lifted == 0} {
             break
         }
     }
     return $total
+}
+
+# A leaf still late at the largest size is moved to a tree net that arrives
+# early enough to make up the difference, has room for one more load and is
+# driven within KIVU_CLOCK_REPARENT_REACH um of the leaf. Only leaves move,
+# so no loop can form, and each new load adds a few ps to its net.
+proc sizing_reparent_late {} {
+    estimate_parasitics -placement
+    set reach [expr {$::env(KIVU_CLOCK_REPARENT_REACH) / 1e6}]
+    set targets [dict create]
+    foreach clock [all_clocks] {
+        set values [lmap pin [clock_sink_pins [get_name $clock]] {clock_arrival $pin}]
+        if {[llength $values] > 0} {
+            dict set targets [get_name $clock] [clock_median $values]
+        }
+    }
+
+    # Tree nets with room, by clock: arrival at the driver's output and place
+    set candidates [dict create]
+    foreach net [$::sizing_block getNets] {
+        set driver [sizing_driver $net]
+        if {$driver eq "NULL" || ![sizing_is_tree_buffer [$driver getInst]]} {
+            continue
+        }
+        if {[llength [sizing_loads $net]] >= $::sizing_fanout} {
+            continue
+        }
+        set pin [sta::find_pin "[[$driver getInst] getName]/X"]
+        set clock_name ""
+        foreach clock [get_property $pin clocks] {
+            set clock_name [get_name $clock]
+        }
+        lassign [sta::pin_location $pin] x y
+        dict lappend candidates $clock_name [list $net [get_property $pin arrival_max_rise] $x $y]
+    }
+
+    set moved 0
+    foreach item [sizing_tree_buffers] {
+        lassign $item inst kind leaves
+        if {$kind ne "leaf" || [[$inst getMaster] getName] ne [lindex $::sizing_ladder end]} {
+            continue
+        }
+        set first [sizing_pin [lindex $leaves 0]]
+        set clock_name ""
+        foreach clock [get_property $first clocks] {
+            set clock_name [get_name $clock]
+        }
+        if {![dict exists $targets $clock_name] || ![dict exists $candidates $clock_name]} {
+            continue
+        }
+        set mean [sizing_mean_arrival $leaves]
+        if {$mean eq ""} {
+            continue
+        }
+        set late [expr {$mean - [dict get $targets $clock_name]}]
+        if {$late < 2 * $::sizing_tolerance} {
+            continue
+        }
+        set input [sizing_input_iterm $inst]
+        set input_pin [sta::find_pin "[$inst getName]/A"]
+        set now [get_property $input_pin arrival_max_rise]
+        lassign [sta::pin_location $input_pin] lx ly
+        set want [expr {$now - $late}]
+        set best ""
+        set best_distance $reach
+        foreach candidate [dict get $candidates $clock_name] {
+            lassign $candidate net arrival x y
+            if {$net eq [$input getNet] || [llength [sizing_loads $net]] >= $::sizing_fanout} {
+                continue
+            }
+            if {$arrival > $want + $::sizing_tolerance + 0.02 || $arrival < $want - 0.10} {
+                continue
+            }
+            set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            continue
+        }
+        $input disconnect
+        $input connect $best
+        incr moved
+    }
+    puts "Clock sizing: $moved late leaves moved to earlier tree nets"
+    return $moved
 }
 
 proc sizing_report {} {

@@ -114,11 +114,7 @@ export PRE_RESIZE_TCL          = $(KIVU_FLOW_DIR)/pre_resize.tcl
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay
 # at 8 sinks. Tree wires are buffered every 100 um, since 200 um saved
 # insertion but cost skew and macro-to-register skew (run 05). The tree
-# builder places 16x buffers only and balances with dummy loads (642 in run
-# 19); here it adds none, and POST_CTS_TCL sizes the leaves to their loads and
-# balances the branches by leaf size instead (clock_sizing.tcl). Branch
-# buffers stay at 16x, because their delays add up to the insertion delay.
-# Compact clock gates are cloned ahead of the tree (clock_gate_split.tcl).
+# builder balances its branches with dummy loads.
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE     = 100
@@ -126,10 +122,31 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
                   -distance_between_buffers $(CTS_BUF_DISTANCE) \
-                  -root_buf sg13g2_buf_16 -dont_use_dummy_load
-export PRE_CTS_TCL             = $(KIVU_FLOW_DIR)/clock_gate_split.tcl
-export KIVU_CLOCK_LEAF_LEAST   = sg13g2_buf_2
-export KIVU_CLOCK_BRANCH_LEAST = sg13g2_buf_16
+                  -root_buf sg13g2_buf_16 $(KIVU_CTS_DUMMY)
+
+# At 1, the tree is built without dummy loads and sized to its loads
+# (clock_gate_split.tcl ahead of the tree, clock_sizing.tcl after it). Run 21
+# measured 19% less clock power with it, but from the release's placement
+# the skew at the tree stage rose from 0.33 to over 0.6 ns, so it is off.
+export KIVU_CLOCK_SIZING          ?= 0
+ifeq ($(KIVU_CLOCK_SIZING),1)
+export PRE_CTS_TCL                 = $(KIVU_FLOW_DIR)/clock_gate_split.tcl
+export KIVU_CTS_DUMMY             ?= -dont_use_dummy_load
+export KIVU_GATE_LIMIT            ?= 0.10
+export KIVU_GATE_ROUNDS           ?= 6
+export KIVU_READ_GATE_OFFSET      ?= -0.15
+endif
+export KIVU_CTS_DUMMY             ?=
+export KIVU_GATE_LIMIT            ?= 0.15
+export KIVU_GATE_ROUNDS           ?= 4
+export KIVU_READ_GATE_OFFSET      ?= 0.0
+export KIVU_GATE_STAY             ?= 0
+export KIVU_CLOCK_BY_LOAD         ?= 1
+export KIVU_CLOCK_LEAF_LEAST       = sg13g2_buf_2
+export KIVU_CLOCK_BRANCH_LEAST     = sg13g2_buf_16
+export KIVU_CLOCK_LIFT            ?= 0
+export KIVU_CLOCK_REPARENT_REACH  ?= 300
+export KIVU_CLOCK_ROUNDS          ?= 10
 
 # Port budgets count from the mean clock arrival, which exists only once the
 # tree is built, so the SDC is read again before timing repair in POST_CTS_TCL,

@@ -20,13 +20,21 @@ report_worst_slack -min
 # ------------------------------------------------------------------------------
 source [file join $::env(KIVU_FLOW_DIR) clock_balance.tcl]
 source [file join $::env(KIVU_FLOW_DIR) clock_sizing.tcl]
-sizing_collapse_gates
-sizing_flatten_gates
-sizing_attach_read_ports
-sizing_by_load $::env(KIVU_CLOCK_LEAF_LEAST) $::env(KIVU_CLOCK_BRANCH_LEAST)
-sizing_balance_leaves 6
-sizing_report
-estimate_parasitics -placement
+if {$::env(KIVU_CLOCK_SIZING)} {
+    sizing_collapse_gates
+    sizing_flatten_gates
+    sizing_attach_read_ports
+    if {$::env(KIVU_CLOCK_BY_LOAD)} {
+        sizing_by_load $::env(KIVU_CLOCK_LEAF_LEAST) $::env(KIVU_CLOCK_BRANCH_LEAST)
+    }
+    sizing_balance_leaves $::env(KIVU_CLOCK_ROUNDS)
+    sizing_reparent_late
+    sizing_balance_leaves $::env(KIVU_CLOCK_ROUNDS)
+    sizing_report
+    estimate_parasitics -placement
+} else {
+    sizing_attach_read_ports
+}
 balance_tree
 clock_report
 
