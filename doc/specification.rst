@@ -559,12 +559,14 @@ outputs leave on ``ro_data[2:0]`` while ``test_mode`` is high, through
 The routed design of run 09 has 5,670 scan flops, so each chain is 1,890
 flops long.
 
-With ``KIVU_SCAN_REORDER`` at 1, the clock tree stage orders each domain's
-stretch of each chain again once the tree is built, depth first through the
-tree, so that chain neighbours share the tree down to the deepest stage and
-the derates count on few stages of a scan data path. The chains keep their
-flops, domains and lock-up latches. Run 20 built so placed 679 hold buffers
-against 2,143; the layout of record (run 19) keeps the stitched order.
+Once the clock tree is built, each domain's stretch of each chain is
+ordered again, depth first through the tree, so that chain neighbours share
+the tree down to the deepest stage and the derates count on few stages of a
+scan data path (``KIVU_SCAN_REORDER``, 1 from release 1.2). The chains keep
+their flops, domains and lock-up latches. The order is written to
+``scan_chains_cts.rpt``, which the scan simulation and the hand-off read.
+Release 1.1 (run 19), which kept the stitched order, carried 2,143 hold
+buffers; run 20, the first with the reorder, placed 679.
 
 In test mode, ``clock_mux`` cells at the roots of the ``ro_clk`` and ``spi_sck``
 trees select the ``core_clk`` pad, so all three domains shift on one test

@@ -6,7 +6,8 @@
 # corner, with placement estimates of the wires, and prints the figures that
 # judge a clock tree change: the search loop's setup (rd_data to hit_count),
 # the clock-gating checks at the hit buffer's four read gates, the worst slack
-# in each direction, the worst clock slew, and the hold buffers by mode.
+# in each direction, the worst clock slew, the hold buffers (repair names
+# them alike in both modes) and the delay cells on shift-mode port paths.
 # Typical-corner clock power is printed when TREE_POWER is 1. Every figure
 # that cannot be read stops the script with a FAIL line.
 
@@ -106,13 +107,40 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 puts [format "tree-figures: worst clock slew %.3f ns at slow, %s" $worst $worst_pin]
 
-set functional 0
+set repaired 0
 set shift 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^hold\d+$} [$inst getName]]} {
-        incr functional
+        incr repaired
     } elseif {[regexp {^shift_hold_delay\d+$} [$inst getName]]} {
         incr shift
     }
 }
-puts "tree-figures: hold buffers $functional functional, $shift shift mode"
+puts "tree-figures: hold buffers $repaired (both modes' repair), $shift shift-mode port delay cells"
+
+# ------------------------------------------------------------------------------
+# Antenna diodes on clock nets
+# ------------------------------------------------------------------------------
+set diodes 0
+set clock_diodes 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {antenna} [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr diodes
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+                if {[regexp {^clk} [$driver getName]] || [regexp {lgcp} [[$driver getMaster] getName]]} {
+                    incr clock_diodes
+                }
+            }
+        }
+    }
+}
+puts "tree-figures: antenna diodes $diodes, $clock_diodes of them on clock nets"
