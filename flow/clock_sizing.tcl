@@ -235,14 +235,37 @@ proc sizing_flatten_gates {} {
     puts "Clock sizing: $flattened gate trees rebuilt in two levels, $removed buffers removed"
 }
 
+# The clock gate upstream of a clock net, or "" where the net is ungated
+proc sizing_gate_of {net} {
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        set driver [sizing_driver $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[regexp {lgcp} [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+            return ""
+        }
+        set input [sizing_input_iterm $inst]
+        set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    }
+    return ""
+}
+
 # ------------------------------------------------------------------------------
 # Read ports on their registers' leaves
 # ------------------------------------------------------------------------------
 # An SRAM's read clock must stay within 0.15 ns of the registers that take
 # its read data. The tree builder puts macro pins on a tree of their own, so
-# each read port (B_CLK of the hit-buffer and readout-FIFO banks) moves to the
-# leaf net that clocks most of its read registers, or to that net's parent
-# where the leaf has no room.
+# each read port moves to the leaf net that clocks most of its read
+# registers, or to that net's parent where the leaf has no room, but only
+# where that net carries the same clock: the hit buffer's read registers sit
+# behind clock gates and its read ports do not, so those ports stay on the
+# macro tree and are balanced by delay stages (a gated read clock changes the
+# function, which sign-off's equivalence check found in run 21).
 proc sizing_attach_read_ports {} {
     set moved 0
     foreach inst [$::sizing_block getInsts] {
@@ -272,6 +295,16 @@ proc sizing_attach_read_ports {} {
             puts "Clock sizing: [$inst getName] B_CLK has no read registers, left in place"
             continue
         }
+        set gate [sizing_gate_of [$iterm getNet]]
+        foreach name [dict keys $nets] {
+            if {[sizing_gate_of [dict get $nets $name]] ne $gate} {
+                dict unset counts $name
+            }
+        }
+        if {[dict size $counts] == 0} {
+            puts "Clock sizing: [$inst getName] B_CLK has no read registers on its own clock, left in place"
+            continue
+        }
         set target ""
         foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
             set net [dict get $nets $name]
@@ -284,7 +317,10 @@ proc sizing_attach_read_ports {} {
             set name [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
             set leaf [dict get $nets $name]
             set driver [sizing_driver $leaf]
-            set input [expr {$driver eq "NULL" ? "NULL" : [sizing_input_iterm [$driver getInst]]}]
+            set input "NULL"
+            if {$driver ne "NULL" && [sizing_is_tree_buffer [$driver getInst]]} {
+                set input [sizing_input_iterm [$driver getInst]]
+            }
             if {$input eq "NULL" || [llength [sizing_loads [$input getNet]]] >= $::sizing_fanout} {
                 puts "Clock sizing: [$inst getName] B_CLK finds no leaf with room, left in place"
                 continue
@@ -544,6 +580,7 @@ proc sizing_reparent_late {} {
         set now [get_property $input_pin arrival_max_rise]
         lassign [sta::pin_location $input_pin] lx ly
         set want [expr {$now - $late}]
+        set gate [sizing_gate_of [$input getNet]]
         set best ""
         set best_distance $reach
         foreach candidate [dict get $candidates $clock_name] {
@@ -555,7 +592,7 @@ proc sizing_reparent_late {} {
                 continue
             }
             set distance [expr {abs($x - $lx) + abs($y - $ly)}]
-            if {$distance < $best_distance} {
+            if {$distance < $best_distance && [sizing_gate_of $net] eq $gate} {
                 set best $net
                 set best_distance $distance
             }
