@@ -562,7 +562,7 @@ flops long.
 Once the clock tree is built, each domain's stretch of each chain is
 ordered again, depth first through the tree, so that chain neighbours share
 the tree down to the deepest stage and the derates count on few stages of a
-scan data path (``KIVU_SCAN_REORDER``, 1 from release 1.2). The chains keep
+scan data path (``KIVU_SCAN_REORDER``, 1 from run 21 on). The chains keep
 their flops, domains and lock-up latches. The order is written to
 ``scan_chains_cts.rpt``, which the scan simulation and the hand-off read.
 Release 1.1 (run 19), which kept the stitched order, carried 2,143 hold
@@ -729,54 +729,100 @@ leave room, so the read buses and the merge tree route around them.
 11.3 Cell count
 ---------------
 
-The plan estimated about 31,000 placed cells. The layout of record (run 19)
-has 37,974 placed cells, with ``DERAND_DEPTH`` at 6, the top of its range
-(section 3.3), so the planned size is corrected to about 38,000. This is the
-count of the flow's final report and of the sign-off placement figures: every
-standard cell, with the antenna diodes, spares and ties, but without decap,
-fill, the pad ring and the macros. Its area is 721,433 um2.
+The plan estimated about 31,000 placed cells. The layout of record, release
+1.1 (run 19), has 37,974 placed cells, with ``DERAND_DEPTH`` at 6, the top of
+its range (section 3.3). This is the count of the flow's final report and of
+the sign-off placement figures: every standard cell, with the antenna diodes,
+spares and ties, but without decap, fill, the pad ring and the macros. Its
+area is 721,433 um2. Run 21, built from the flow with the scan chains in the
+tree's order and shared ties, has 35,420 cells and 689,087 um2; it did not
+pass sign-off (its record), so it is given here for its counts only, and the
+planned size is corrected to about 35,500.
 
-The breakdown by origin below was counted on the final database of run 19 by
+The breakdown by origin below was counted on the final databases by
 ``scripts/cell_breakdown.tcl``, which puts every instance in exactly one
 class.
 
-========================================== ======= ==========
-Class                                      Cells   Area, um2
-========================================== ======= ==========
-Synthesized logic (5,670 flip-flops)       24,777  527,684
-Scan lock-up latches                       2       58
-Clock tree buffers                         1,718   77,928
-Clock balance buffers and delay stages     218     3,121
-Clock tree dummy loads                     642     7,581
-Repair buffers on clock nets               3       136
-Clock gates                                149     4,596
-Design repair buffers                      4,887   39,672
-Setup repair buffers                       10      123
-Hold buffers, both modes                   2,143   34,962
-Spare cells, ties included                 720     7,969
-Tie cells                                  1,587   11,518
-Antenna diodes at the macro edges          1,040   5,661
-Antenna diodes from the router's repair    78      425
-Placed cells                               37,974  721,433
-========================================== ======= ==========
+========================================== =============== ===============
+Class                                      Release 1.1     Release 1.2
+                                           (run 19)        candidate
+                                                           (run 21)
+========================================== =============== ===============
+Synthesized logic (5,670 flip-flops)       24,777          24,777
+Scan lock-up latches                       2               2
+Clock tree buffers                         1,718           1,714
+Clock balance buffers and delay stages     218             209
+Clock tree dummy loads                     642             640
+Repair buffers on clock nets               3               3
+Clock gates                                149             149
+Design repair buffers                      4,887           4,886
+Setup repair buffers                       10              11
+Hold buffers, both modes                   2,143           639
+Spare cells, ties included                 720             720
+Tie cells                                  1,587           537
+Antenna diodes at the macro edges          1,040           1,040
+Antenna diodes from the router's repair    78              93
+Placed cells                               37,974          35,420
+Area of the placed cells, um2              721,433         689,087
+========================================== =============== ===============
 
-The same database holds 14,892 decap cells and 155,263 fill cells, which the
-placed count leaves out, and no tap cells, because the kit needs none. The
-pad ring adds 353 instances (72 pads, 72 bond pads, 209 pad fillers and
-corners) and the macros seven.
+Run 21's database also holds 14,833 decap cells and 164,164 fill cells,
+which the placed count leaves out, and no tap cells, because the kit needs
+none. The pad ring adds 353 instances (72 pads, 72 bond pads, 209 pad
+fillers and corners) and the macros seven.
 
-The names of the hold buffers do not carry their mode, so the split comes
-from the logs of run 19. Functional repair inserted 774 buffers after the
-clock tree and 9 after the trim of the macro clock pins in the same stage,
-68 at global routing and 1 in the ECO stage, which is 852. Shift-mode repair
-inserted 1,047, 228 and 2, which is 1,277, and 14 delay cells went on
-shift-mode port paths. The sum equals the 2,143 hold buffers of the database.
-Most of them sit on scan data inputs (1,535 loads, ``make
-report-hold-buffers``): scan neighbours ordered by placement hang on tree
-branches that part near the root, and the derates then count on most of the
-tree. Run 20 orders the chains by the tree once it is built
-(``KIVU_SCAN_REORDER``) and placed 679 hold buffers; it is not the layout of
-record (see its run record).
+Repair names its hold buffers alike in both modes, so the split by mode comes
+from the logs of run 21. Functional repair inserted 311 buffers after the
+clock tree, 26 at global routing and 1 in the ECO stage, which is 338.
+Shift-mode repair inserted 213 and 49, which is 262, and 15 delay cells went
+on shift-mode port paths. The database holds 624 cells named as hold buffers
+and the 15 delay cells; 24 of the 624 are in no count of the logs. Grouped by
+the pin that they pad (``make report-hold-buffers``), 215 loads are ``A``
+inputs of logic cells, 114 ``D`` and 100 ``SCD`` pins of flip-flops and 399
+ports or untimed pins. Release 1.1 carried 2,143, 1,535 of their loads on
+scan data inputs: the chains were then ordered by placement, so neighbours
+hung on tree branches that part near the root (section 9).
+
+11.4 Design repair
+------------------
+
+Design repair adds buffers where a net breaks the kit's fanout limit of 8,
+a slew or capacitance limit or a wire-length bound. The buffers of run 19
+are grouped below by the kind of net that their tree serves (``make
+report-repair-buffers``, which traces each buffer to the tree's root driver
+and its loads). The least count is what a tree of fanout 8 needs for the
+loads alone; the rest is slew, capacitance and wire length.
+
+============== ======= ========== ====== ====== ===== =====================================
+Group          Buffers Area, um2  Trees  Loads  Least Main cause
+============== ======= ========== ====== ====== ===== =====================================
+``scan_en``    1,040   7,724      1      5,819  831   Fanout: every scan flop and clock gate
+Resets         877     6,568      6      5,343  760   Fanout: reset pins of 5,110 flops
+Search         349     3,271      245    1,493  102   Wire from ``rd_data`` at the macro
+                                                      pins to the compares
+Macro pins     479     5,621      116    696    48    Wire: memory-test buses across banks
+                                                      about 2,200 um apart
+Pads           23      229        19     45     0     Wire to the pad ring
+Other          2,115   16,179     777    13,640 1,535 Fanout of queue selects, the shared
+                                                      time stamp and read pointers
+Test mode,     7       216        4      14     0     Wire
+gates, clock
+Total          4,890   39,808     1,168         3,276
+============== ======= ========== ====== ====== ===== =====================================
+
+Two thirds of the buffers are what the fanout limit needs. A planned tree
+for ``scan_en`` or the resets could save at most the 209 and 117 buffers
+above the least count, and register copies would replace buffers one for
+one. The memory-test buses and the search buses are wire length; a planned
+tree per bus or registers placed at each macro would remove most of those,
+and are left for a later release. Synthesis merged the 24 channels' equal
+time-stamp registers into one copy whose 13 bits drive 144 derandomizer
+inputs (318 buffers); keeping the copies would cost 312 flops.
+
+Each constant input of an SRAM (bit masks, port B write data, unused BIST
+inputs, ``A_DLY`` and ``B_DLY``) had a tie cell of its own, 1,208 in run 19.
+The flow now lets neighbouring pins of one value share a tie cell, at most 8
+each (``flow/tie_merge.tcl``), which left 158 in run 21.
 
 12 Clock Tree and Power Grid
 ============================
