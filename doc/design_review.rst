@@ -260,5 +260,11 @@ P4   A repeater spacing of 200 um raised skew   Moderate  Spacing judged on skew
                                                           least +0.10 ns in each mode
 ==== ========================================== ========= ========================================== ======================
 
-Run 21 and the release 1.2 sign-off have not been made yet, so the last
-column names where each fix is to be checked.
+Run 21 covered P1 and P3 at the tree stage and at global route for every
+tree change (its record, sections 2 to 4: search loop, read-gate gating
+checks, antenna diodes on clock nets) and ran the extended clock check's
+failing case for P2. Its sign-off failed on the hit buffer's read clocks
+(record, section 5), so no release 1.2 sign-off exists yet: the setup
+target of P1 was missed there (+0.184 ns on the search loop), and the
+clock-tree check of P2 and P4 and the antenna decks of P3 did not run on a
+released layout.

@@ -47,4 +47,11 @@ Run  Record                     Stage         WNS, ns  TNS    Hold, ns Overflow 
                                 sign-off
                                 (antenna
                                 failed)
+21   21_clock_tree.rst          tree stage    +0.184   0      +0.104   0        --    35,420 --
+                                variants;
+                                make signoff,
+                                sign-off
+                                (equiv
+                                failed,
+                                stopped)
 ==== ========================== ============= ======== ====== ======== ======== ===== ====== ===========
