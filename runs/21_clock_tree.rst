@@ -135,8 +135,8 @@ Placed cells              32,830  33,103  32,834  33,267  32,855  32,878  33,984
 ========================= ======= ======= ======= ======= ======= ======= =======
 
 Only O holds skew and insertion at run 19's figures at this stage (0.344 and
-3.326 ns), so O is the tree of release 1.2, and the sized tree stays in the
-flow behind ``KIVU_CLOCK_SIZING`` (0). Leaf sizing balances only as far as
+3.326 ns), so O was built as release 1.2 (section 5), and the sized tree
+stays in the flow behind ``KIVU_CLOCK_SIZING`` (0). Leaf sizing balances only as far as
 the leaf sizes reach, about 0.1 ns, while the dummy loads of the tree builder
 balance whole branches, which is what the FIFO write side needed here. The
 clock power target is therefore missed after three attempts that each

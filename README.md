@@ -14,8 +14,8 @@ SPI. The chip is one flat level, `kivu_tdc`, with a 72-pad ring, six
 
 The picture is the merged layout of run 21 with seal ring and fill (fill and
 the lower metals hidden), drawn by `make flow-final-image`
-(`flow/final_image.py`). Run 21 has the floorplan, pad ring and clock tree
-recipe of the layout of record; its layout is not released (see below).
+(`flow/final_image.py`). Run 21 has the floorplan and pad ring of the
+layout of record; its layout is not released (see below).
 
 ## Status
 
@@ -78,7 +78,7 @@ of record (run 19).
 | Target | Limit | Release 1.1 (run 19) | How measured | State |
 |---|---|---|---|---|
 | Setup, core_clk 8.5 ns, slow corner | slack >= 0 | +0.280 ns (search loop, `rd_data[70]` to `hit_count[11]`) | signoff slack | met |
-| Hold, func and shift, slow and fast | slack >= 0 | +0.237 ns slow, +0.109 ns fast, in each mode | signoff slack | met |
+| Hold, func and shift, slow and fast | slack >= 0 | +0.237 ns slow, +0.109 ns fast; sign-off's report gives the same worst endpoints in both modes (`rf_bank0` `A_DIN[27]`, a derandomizer `SCD`) | signoff slack | met |
 | Slew, capacitance, fanout | kit and macro limits | none over, SRAM pins included | signoff electrical | met |
 | Clock slew, port skew | 150 ps, per clock | met in both modes | signoff clocks | met |
 | Core clock skew over every sink | 0.6 ns | 0.521 ns slow, 0.341 typical, 0.248 fast | `make check-clock-tree` | met |
@@ -154,9 +154,9 @@ placement with scan, then the floorplan and scan checks with their failing
 cases, the scan shift simulation, `signoff run --early` on the placed
 database, and the failing cases of the floorplan and layer checks. It ends
 with a count of its seven steps, `ci: 7 passed, 0 failed`. It passed in a
-clean clone with an empty HOME at commit 360638a in 12.9 minutes on this
-machine, with 4 threads for sign-off and the flow while a release run
-shared it.
+clean clone with an empty HOME at commit 51bc2c6 in 15.3 minutes on this
+machine, with 4 threads for sign-off and the flow while a flow run shared
+it.
 
 | Target | Result |
 |---|---|
