@@ -874,6 +874,17 @@ Fast        1.357 ns           0.248 ns  0.029 ns (``hb_bank3``)
 Limit       3.5 ns             0.6 ns    0.15 ns
 =========== ================== ========= =====================================
 
+The readout FIFO's read ports are not covered by that table. With the
+clock check extended to them, run 19's ``rf_bank0`` read clock stands
+0.273 ns from its read registers at the slow corner, over the 0.15 ns
+budget, because the balance had put delay stages ahead of it. From run 21
+the tree stage moves each read clock to the leaf that clocks most of its
+read registers where that leaf carries the same clock (the readout FIFO's
+ports, on the ungated ``ro_clk``); the hit buffer's read clocks stay on the
+macro tree, since their registers sit behind the read clock gates. A tree
+without dummy loads and sized to its loads (``KIVU_CLOCK_SIZING``) was
+measured in run 21 and is not used, because its skew rose over the limit.
+
 The slow-corner insertion is 0.094 ns under the planned 3.0 ns. The skew of
 0.521 ns runs from the clock pin of ``hb_bank3`` (2.385 ns) to a readout-FIFO
 pointer register (2.906 ns), and leaves 0.079 ns of the limit. The worst

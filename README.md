@@ -42,8 +42,8 @@ from run 19's and run 21's placements (run 21 record, sections 2 and 3). It
 took 19% off the clock power at the tree stage, but from run 21's placement
 it raised the skew there to 0.59 ns and more against 0.33 ns, and sizing the
 branches put the insertion over its limit. It stays in the flow behind
-`KIVU_CLOCK_SIZING=0`; the clock-power, total-power and clock-cell targets
-below are missed after those three attempts.
+`KIVU_CLOCK_SIZING=0`; the clock-power and clock-cell targets below are
+missed after those three attempts.
 
 ## Closed and open
 
@@ -62,8 +62,9 @@ Open:
   at it has not run.
 - Sign-off's top-layer row (`tool:`, see above), which also keeps
   `signoff run --release` from passing on any layout.
-- Clock power, total power and clock-tree cells: missed after three
-  attempts (run 21 record, section 3).
+- Clock power and clock-tree cells: missed after three attempts (run 21
+  record, section 3). Total power, of which the clock is 41%, was not
+  measured on a passing layout.
 - Setup margin of +0.40 ns: the flow's ECO reads the search loop 0.27 ns
   above sign-off (runs 20 and 21), and the cause is not yet found.
 - Release 1.1's readout-FIFO read port `rf_bank0` misses the 0.15 ns budget
