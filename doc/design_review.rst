@@ -265,6 +265,7 @@ tree change (its record, sections 2 to 4: search loop, read-gate gating
 checks, antenna diodes on clock nets) and ran the extended clock check's
 failing case for P2. Its sign-off failed on the hit buffer's read clocks
 (record, section 5), so no release 1.2 sign-off exists yet: the setup
-target of P1 was missed there (+0.184 ns on the search loop), and the
-clock-tree check of P2 and P4 and the antenna decks of P3 did not run on a
-released layout.
+target of P1 was missed there (+0.184 ns on the search loop, +0.318 ns on
+the build with the fix), the clock-tree check of P2 and P4 passed at every
+corner on the build with the fix but not on a released layout, and the
+antenna decks of P3 did not run on either.

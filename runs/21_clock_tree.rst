@@ -245,7 +245,32 @@ build folder kept for the variants run from its placement.
 With commit 24abce8, the tree stage from run 21's placement (4 threads)
 left the four hit-buffer read ports on the macro tree ("no read registers
 on its own clock, left in place") and moved the two FIFO read ports, with
-the same skew in the flow's clock report as run 21 (0.348 ns).
+the same skew in the flow's clock report as run 21 (0.348 ns). That build
+was taken on through routing and the ECO stage (10 and 12 threads, ORFS
+stage targets, not a clean ``make``; ECO round 3: no electrical miss, setup
++0.594, hold +0.129, shift hold +0.117 ns on the flow's extraction), and
+sign-off's equivalence check passed on its final netlist::
+
+    PASS  equiv        6 of 6 items passed, 23 s
+    PASS  slack        42 of 42 items passed, 137 s
+    figures: period_ns=8.5 setup_slack_ns=0.3183 hold_slack_ns=0.11252
+
+The setup slack at sign-off is again 0.28 ns below the ECO's reading, and
+under the +0.40 ns target. ``make check-clock-tree`` on that build, with
+sign-off's parasitics of the slack run, passed at every corner::
+
+    clock-tree: slow_1p08V_125C  skew 0.407 ns (limit 0.60), insertion 2.856 ns
+    clock-tree: slow_1p08V_125C  hb_bank0..3 B_CLK worst 0.069, 0.086, 0.072,
+                0.052 ns; rf_bank0 0.071 ns, rf_bank1 0.125 ns (limit 0.15)
+    clock-tree: fast_1p32V_m40C  skew 0.217 ns, insertion 1.330 ns
+    clock-tree: typ_1p20V_25C    skew 0.264 ns, insertion 1.879 ns
+    clock-tree: PASS at slow_1p08V_125C, fast_1p32V_m40C, typ_1p20V_25C
+
+The skew (0.407 ns), insertion (2.856 ns) and every read clock pin, the
+readout FIFO's included, are inside the job's targets on that build; the
+GDS, DRC, LVS, power and the rest of sign-off were not run on it. It is no release: a clean ``make signoff`` at the fixed commit is
+the next step, and its skew, insertion, read-clock and setup figures decide
+the targets that this record leaves open.
 
 
 6 Tree by Level

@@ -33,9 +33,12 @@ buffer's four SRAM read clocks onto the gated leaves of their read registers,
 which changes the function (`equiv`: 4 macro inputs differ from the
 synthesized netlist; `power` and `ir`: the workload fails on the final
 netlist). Commit 24abce8 lets a read clock move only to a leaf of its own
-clock; a build with it from run 21's placement is recorded in run 21's
-record, section 5. A clean `make signoff` at the current commit is the next
-step toward release 1.2.
+clock. A build with it from run 21's placement (not a clean `make`) passed
+sign-off's `equiv` and `slack` checks (setup +0.318 ns, hold +0.113 ns) and
+`make check-clock-tree` at every corner (skew 0.407 ns, insertion 2.856 ns,
+read clock pins at most 0.125 ns, all at slow); the rest of sign-off did
+not run on it (run 21 record, section 5). A clean `make signoff` at the
+current commit is the next step toward release 1.2.
 
 A clock tree sized to its loads without dummy loads was built and measured
 from run 19's and run 21's placements (run 21 record, sections 2 and 3). It
@@ -101,7 +104,9 @@ of record (run 19).
 
 The power and area recovery targets of release 1.2 are given below. Run 21
 is the failed release build; its figures are sign-off's where it ran and the
-flow's otherwise.
+flow's otherwise. The fixed build is the read-clock fix built from run 21's
+placement (run 21 record, section 5), on which only `equiv`, `slack` and the
+clock-tree check ran.
 
 | Figure | Release 1.1 (run 19) | Run 21 | Target | State |
 |---|---|---|---|---|
@@ -110,10 +115,10 @@ flow's otherwise.
 | Hold buffers, both modes | 2,143 | 639 | 800 | met in run 21, not released |
 | Clock tree cells (tree, balance, dummy loads) | 2,578 | 2,566 | 1,200, no unexplained dummy load | missed; 1,178 with the sized tree, whose skew failed |
 | Placed cells | 37,974 | 35,420 | 35,500 | met in run 21, not released |
-| Setup slack at slow | +0.280 ns | +0.184 ns (sign-off) | +0.40 ns | missed: the ECO reads this path 0.27 ns above sign-off |
-| Core clock skew at slow | 0.521 ns | not measured (check did not run) | 0.52 ns | open |
-| Core clock insertion from the pad at slow | 2.906 ns | not measured | 3.0 ns | open |
-| SRAM read clock pins | 0.085 ns hit buffer; 0.273 ns FIFO | FIFO ports on their registers' leaves (0.064 ns at the tree stage) | 0.15 ns at every read port | open until a release passes |
+| Setup slack at slow | +0.280 ns | +0.184 ns (sign-off); +0.318 ns on the fixed build | +0.40 ns | missed: the ECO reads this path 0.27 ns above sign-off |
+| Core clock skew at slow | 0.521 ns | 0.407 ns on the fixed build (section 5 of the record) | 0.52 ns | met on the fixed build, not released |
+| Core clock insertion from the pad at slow | 2.906 ns | 2.856 ns on the fixed build | 3.0 ns | met on the fixed build, not released |
+| SRAM read clock pins | 0.085 ns hit buffer; 0.273 ns FIFO | 0.125 ns worst, FIFO included, on the fixed build | 0.15 ns at every read port | met on the fixed build, not released |
 | Hold slack at fast, each mode | +0.109 ns | +0.123 ns func, +0.104 ns shift | +0.10 ns | met in run 21, not released |
 
 ## Releases
