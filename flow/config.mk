@@ -211,7 +211,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # stage drops FILL_CELLS, so the ECO has its own copy.
 export POST_DENSITY_FILL_TCL = $(KIVU_FLOW_DIR)/eco.tcl
 export KIVU_ECO_FILL_CELLS   = $(FILL_CELLS)
-export KIVU_ECO_SETUP_MARGIN = 0.05
+export KIVU_ECO_SETUP_MARGIN = 0.45
 export KIVU_ECO_HOLD_MARGIN  = 0.05
 # Shift hold is repaired to 0.10 ns and accepted from 0.05 ns: run 15's
 # port path read +0.02 ns here and -0.011 ns at sign-off.
@@ -224,3 +224,9 @@ export KIVU_ECO_ROUNDS       = 3
 # capacitance (240 against 267 fF) on the window-search net that missed
 # setup in run 10
 export KIVU_ECO_RCX_RULES    = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# Capacitance of each corner against the rules' nominal, as sign-off's
+# corner SPEFs give it (their *C_UNIT: 1.12 pF at slow, 0.88 pF at fast,
+# resistance unscaled). At nominal the ECO read the search loop 0.27 ns
+# above sign-off (runs 20, 21).
+export KIVU_ECO_SLOW_C_SCALE = 1.12
+export KIVU_ECO_FAST_C_SCALE = 0.88

@@ -51,7 +51,37 @@ proc eco_extract {} {
     close $file
     exec $::env(OPENROAD_EXE) -no_init -exit $script >& [file join $::env(LOG_DIR) eco_extract.log]
     file delete $copy
-    read_spef $::eco_spef
+    eco_read_corners
+}
+
+# Each corner reads the extraction with its own capacitance scale, as the
+# slow (maximum RC) and fast (minimum RC) corners of sign-off do. Read at
+# the rules' nominal capacitance, the ECO saw the search loop 0.27 ns better
+# than sign-off in runs 20 and 21; on run 21's fixed build, one SPEF read at
+# 1.00 and at 1.12 of its capacitance gave 0.27 ns between the two (run 22
+# record). Only the SPEF's capacitance unit changes, so every capacitance
+# in it scales and no resistance does.
+proc eco_read_corners {} {
+    foreach {corner scale} [list slow $::env(KIVU_ECO_SLOW_C_SCALE) fast $::env(KIVU_ECO_FAST_C_SCALE)] {
+        set scaled [file rootname $::eco_spef]_$corner.spef
+        set in  [open $::eco_spef]
+        set out [open $scaled w]
+        set done 0
+        while {[gets $in line] >= 0} {
+            if {!$done && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+                set line "*C_UNIT [expr {$value * $scale}] $unit"
+                set done 1
+            }
+            puts $out $line
+        }
+        close $in
+        close $out
+        if {!$done} {
+            error "ECO: no *C_UNIT line in $::eco_spef"
+        }
+        read_spef -corner $corner $scaled
+        file delete $scaled
+    }
 }
 
 # Connections of every signal net, and the master and place of every cell
