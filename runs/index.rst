@@ -54,4 +54,9 @@ Run  Record                     Stage         WNS, ns  TNS    Hold, ns Overflow 
                                 (equiv
                                 failed,
                                 stopped)
+22   22_release_1_2.rst         ECO by        +0.452   0      +0.112   0        0     35,430 1,753,612
+                                corner; make                   (shift)
+                                signoff,
+                                sign-off
+                                (release 1.2)
 ==== ========================== ============= ======== ====== ======== ======== ===== ====== ===========

@@ -61,30 +61,37 @@ test.
 2 Release 1.2
 =============
 
-Release 1.2 is not released. Its build, run 21 (``make signoff
-FLOW_CORES=8`` in a clean clone of commit 360638a, record
-``21_clock_tree.rst``), reached the merged GDS, and sign-off failed on the
-equivalence of four SRAM read clock pins and on the workload run on the
-final netlist. The tree stage had moved the hit buffer's read clocks onto
-the gated leaves of their read registers; commit 24abce8 restricts that
-move to leaves of the pin's own clock.
+Release 1.2 is the layout of run 22 at commit 0b54bb0 (record
+``22_release_1_2.rst``), built by ``make signoff FLOW_CORES=6`` in a clean
+clone with its own build folder. It is the layout of record.
 
 ================================== ==================================================
 Command                            Verdict
 ================================== ==================================================
-``make signoff`` (clean clone,     Flow and merged GDS built; sign-off stopped after
-commit 360638a)                    21 checks with ``equiv`` failed and ``power`` and
-                                   ``ir`` in error (workload fails on the final
-                                   netlist); routing open on the ``tool:`` row; the
-                                   own checks that finished passed
-``make handoff``,                  Not run on this layout
+``make signoff`` (clean clone,     Flow and merged GDS built; sign-off ``SIGNOFF OPEN``, 28 passed, open: routing (``tool:`` row); every own check passed
+commit 0b54bb0)
+``make handoff``,                  Every view built and read back, 14 checks in 128 s; 9 checks fail on their 10 bad cases
 ``make handoff-bad``
-``signoff run --release``          Started beside the recording run and stopped with
-                                   it
+``signoff run --release``          ``SIGNOFF FAIL``, 28 passed, failed: routing (``tool:`` row) and record (run beside the recording run, it compared against release 1.1's figures)
 ================================== ==================================================
 
-Items open for release 1.2: a clean ``make signoff`` at the fixed commit;
-the clock-power, total-power and clock-cell targets, missed after three
-attempts; the setup target of +0.40 ns, which run 21 missed at +0.184 ns
-with the ECO reading the same path 0.27 ns higher; and the ``tool:`` row,
-which keeps ``signoff run --release`` from passing.
+Items left open with release 1.2:
+
+- Sign-off's top-layer check counts the 56 bond pads on TopMetal2 of any
+  padded chip; ``signoff`` 1.6d gave the same count on both builds of run
+  22. ``make check-layers`` stands in and passes. ``signoff run --release``
+  cannot pass while it stays open.
+- Clock power (24.5 mW against 16 mW) and clock-tree cells (2,563 against
+  1,200), missed after three attempts (run 21 record, section 3), and total
+  power (59.7 mW against 52 mW), which follows the clock.
+
+Earlier attempts at 1.2: run 21 (``make signoff FLOW_CORES=8`` in a clean
+clone of commit 360638a, record ``21_clock_tree.rst``) reached the merged
+GDS, and sign-off failed on the equivalence of four SRAM read clock pins and
+on the workload run on the final netlist: the tree stage had moved the hit
+buffer's read clocks onto the gated leaves of their read registers. Commit
+24abce8 restricts that move to leaves of the pin's own clock; a clean ``make
+signoff`` of commit 90feef6 with it gave ``SIGNOFF OPEN``, 28 passed, open:
+routing (``tool:`` row), with every own check passing (run 22 record,
+section 5), with setup at +0.318 ns, under the +0.40 ns target, because the
+ECO then read the slow corner at the nominal capacitance.
