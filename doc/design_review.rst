@@ -263,9 +263,11 @@ P4   A repeater spacing of 200 um raised skew   Moderate  Spacing judged on skew
 Run 21 covered P1 and P3 at the tree stage and at global route for every
 tree change (its record, sections 2 to 4: search loop, read-gate gating
 checks, antenna diodes on clock nets) and ran the extended clock check's
-failing case for P2. Its sign-off failed on the hit buffer's read clocks
-(record, section 5), so no release 1.2 sign-off exists yet: the setup
-target of P1 was missed there (+0.184 ns on the search loop, +0.318 ns on
-the build with the fix), the clock-tree check of P2 and P4 passed at every
-corner on the build with the fix but not on a released layout, and the
-antenna decks of P3 did not run on either.
+failing case for P2. Release 1.2 (run 22, ``make signoff`` of commit
+0b54bb0) covers all four on the released layout: P1 with sign-off's setup
+of +0.452 ns on the search loop (the ECO now reads each corner's
+capacitance as sign-off does, run 22 record, sections 1 to 3); P2 and P4
+with ``make check-clock-tree`` at every corner (skew 0.402 ns, insertion 2.844 ns, read clock pins at most 0.125 ns, all at slow) and sign-off's hold at
+the fast corner (+0.121 ns func, +0.112 ns shift); P3 with sign-off's
+antenna check (passed) and the stricter deck (``make check-antenna``: two
+gates reported, both at or under a ratio of 220).

@@ -566,7 +566,8 @@ scan data path (``KIVU_SCAN_REORDER``, 1 from run 21 on). The chains keep
 their flops, domains and lock-up latches. The order is written to
 ``scan_chains_cts.rpt``, which the scan simulation and the hand-off read.
 Release 1.1 (run 19), which kept the stitched order, carried 2,143 hold
-buffers; run 20, the first with the reorder, placed 679.
+buffers; run 20, the first with the reorder, placed 679, and release 1.2
+(run 22) carries 658.
 
 In test mode, ``clock_mux`` cells at the roots of the ``ro_clk`` and ``spi_sck``
 trees select the ``core_clk`` pad, so all three domains shift on one test
@@ -651,8 +652,8 @@ about 1.6 mm2. Decap of at least 8% of the row area is then about 0.13 mm2,
 and cells and decap together were expected to fill about 45% of the rows,
 which leaves room for hold padding, clock buffers and spare cells.
 
-The layout of record is run 19, built by ``make signoff`` from a clean
-checkout. Its figures are given in the table below. Figures marked (est.) rest on the SRAM
+The layout of record is release 1.2 (run 22), built by ``make signoff``
+from a clean checkout. Its figures are given in the table below. Figures marked (est.) rest on the SRAM
 abstract or on a model of the typical corner alone, and are estimates.
 
 ============================ ================================================= ======
@@ -664,13 +665,13 @@ Core                         1,704.5 x 1,795.5 um, 3.060 mm2, lower left       1
 Standard-cell rows           1.438 mm2                                         18
 Macro area                   1,064,133 um2, from the abstracts (est.)          18
 Starting utilization         52.52%, with 543,333 um2 of cells (est.)          18
-Final utilization            58.3%, with 721,433 um2 of placed cells (est.)    19
-Decap                        14,892 cells, 176,300 um2, 12.26% of the rows     19
-Placed cells and decap       62.4% of the rows                                 19
+Final utilization            57.3%, with 689,479 um2 of placed cells (est.)    22
+Decap                        14,839 cells, 176,557 um2, 12.28% of the rows     22
+Placed cells and decap       60.2% of the rows                                 22
 ============================ ================================================= ======
 
-The rows cover 1.438 mm2, and cells and decap fill 62.4% of them against the
-planned 45%, because the layout has about a fifth more cells than planned
+The rows cover 1.438 mm2, and cells and decap fill 60.2% of them against the
+planned 45%, because the layout has about a seventh more cells than planned
 (section 11.3).
 
 11.2 Placement of blocks
@@ -730,14 +731,13 @@ leave room, so the read buses and the merge tree route around them.
 ---------------
 
 The plan estimated about 31,000 placed cells. The layout of record, release
-1.1 (run 19), has 37,974 placed cells, with ``DERAND_DEPTH`` at 6, the top of
+1.2 (run 22), has 35,430 placed cells, with ``DERAND_DEPTH`` at 6, the top of
 its range (section 3.3). This is the count of the flow's final report and of
 the sign-off placement figures: every standard cell, with the antenna diodes,
 spares and ties, but without decap, fill, the pad ring and the macros. Its
-area is 721,433 um2. Run 21, built from the flow with the scan chains in the
-tree's order and shared ties, has 35,420 cells and 689,087 um2; it did not
-pass sign-off (its record), so it is given here for its counts only, and the
-planned size is corrected to about 35,500.
+area is 689,479 um2. Release 1.1 (run 19) had 37,974 cells and 721,433 um2;
+the scan chains in the tree's order and shared ties took the difference, and
+the planned size is corrected to about 35,500.
 
 The breakdown by origin below was counted on the final databases by
 ``scripts/cell_breakdown.tcl``, which puts every instance in exactly one
@@ -745,8 +745,7 @@ class.
 
 ========================================== =============== ===============
 Class                                      Release 1.1     Release 1.2
-                                           (run 19)        candidate
-                                                           (run 21)
+                                           (run 19)        (run 22)
 ========================================== =============== ===============
 Synthesized logic (5,670 flip-flops)       24,777          24,777
 Scan lock-up latches                       2               2
@@ -755,33 +754,32 @@ Clock balance buffers and delay stages     218             209
 Clock tree dummy loads                     642             640
 Repair buffers on clock nets               3               3
 Clock gates                                149             149
-Design repair buffers                      4,887           4,886
-Setup repair buffers                       10              11
-Hold buffers, both modes                   2,143           639
+Design repair buffers                      4,887           4,893
+Setup repair buffers                       10              14
+Hold buffers, both modes                   2,143           658
 Spare cells, ties included                 720             720
 Tie cells                                  1,587           537
 Antenna diodes at the macro edges          1,040           1,040
-Antenna diodes from the router's repair    78              93
-Placed cells                               37,974          35,420
-Area of the placed cells, um2              721,433         689,087
+Antenna diodes from the router's repair    78              74
+Placed cells                               37,974          35,430
+Area of the placed cells, um2              721,433         689,479
 ========================================== =============== ===============
 
-Run 21's database also holds 14,833 decap cells and 164,164 fill cells,
+Run 22's database also holds 14,839 decap cells and 164,045 fill cells,
 which the placed count leaves out, and no tap cells, because the kit needs
 none. The pad ring adds 353 instances (72 pads, 72 bond pads, 209 pad
 fillers and corners) and the macros seven.
 
 Repair names its hold buffers alike in both modes, so the split by mode comes
-from the logs of run 21. Functional repair inserted 311 buffers after the
-clock tree, 26 at global routing and 1 in the ECO stage, which is 338.
-Shift-mode repair inserted 213 and 49, which is 262, and 15 delay cells went
-on shift-mode port paths. The database holds 624 cells named as hold buffers
-and the 15 delay cells; 24 of the 624 are in no count of the logs. Grouped by
-the pin that they pad (``make report-hold-buffers``), 215 loads are ``A``
-inputs of logic cells, 114 ``D`` and 100 ``SCD`` pins of flip-flops and 399
-ports or untimed pins. Release 1.1 carried 2,143, 1,535 of their loads on
-scan data inputs: the chains were then ordered by placement, so neighbours
-hung on tree branches that part near the root (section 9).
+from the logs of run 22. Functional repair inserted 326 and 1 buffers after
+the clock tree, 28 at global routing and 1 in the ECO stage, which is 356.
+Shift-mode repair inserted 211 and 48, which is 259. Grouped by the pin that
+they pad (``make report-hold-buffers``), the 658 cells in 417 chains serve
+218 ``A`` inputs of logic cells, 115 ``D`` and 101 ``SCD`` pins of
+flip-flops, 32 ``B`` inputs and 405 ports or untimed pins. Release 1.1
+carried 2,143, 1,535 of their loads on scan data inputs: the chains were
+then ordered by placement, so neighbours hung on tree branches that part
+near the root (section 9).
 
 11.4 Design repair
 ------------------
@@ -822,7 +820,7 @@ inputs (318 buffers); keeping the copies would cost 312 flops.
 Each constant input of an SRAM (bit masks, port B write data, unused BIST
 inputs, ``A_DLY`` and ``B_DLY``) had a tie cell of its own, 1,208 in run 19.
 The flow now lets neighbouring pins of one value share a tie cell, at most 8
-each (``flow/tie_merge.tcl``), which left 158 in run 21.
+each (``flow/tie_merge.tcl``), which left 158 in runs 21 and 22.
 
 12 Clock Tree and Power Grid
 ============================
@@ -855,42 +853,44 @@ sit on the derandomizer entries and on idle units. The ``ro_clk`` tree is
 small and stays in the east half, and the ``spi_sck`` tree serves only the SPI
 shift register and bit counter.
 
-The tree of run 19 holds 1,718 buffers (``sg13g2_buf_16``) from the tree
-builder, 218 balance buffers and delay stages and 642 dummy loads. Design
-repair added three buffers on clock nets from the pads to the roots of their
-trees. The 149 clock gates are 144 on the derandomizer entries, four on the
-hit buffer's read registers and one in the readout FIFO for the memory test.
-Its figures over 5,302 registers, ten macro clock pins and the interpolator
-are given below, on the routed layout with the parasitics that sign-off
-extracted (``make check-clock-tree``).
+The tree of release 1.2 (run 22) holds 1,714 buffers (``sg13g2_buf_16``)
+from the tree builder, 209 balance buffers and delay stages and 640 dummy
+loads (release 1.1, run 19: 1,718, 218 and 642). Design repair added three
+buffers on clock nets from the pads to the roots of their trees. The 149
+clock gates are 144 on the derandomizer entries, four on the hit buffer's
+read registers and one in the readout FIFO for the memory test. Its figures
+over 5,302 registers, ten macro clock pins and the interpolator are given
+below, on the routed layout with the parasitics that sign-off extracted
+(``make check-clock-tree``). The last column is the worst SRAM read clock
+pin against the registers that take its read data, the readout FIFO's read
+ports included.
 
 =========== ================== ========= =====================================
-Corner      Insertion from     Skew      Hit-buffer clock pin to its read
+Corner      Insertion from     Skew      SRAM read clock pin to its read
             the pad                      registers, worst
 =========== ================== ========= =====================================
-Slow        2.906 ns           0.521 ns  0.085 ns (``hb_bank0``)
-Typical     1.914 ns           0.341 ns  0.057 ns (``hb_bank3``)
-Fast        1.357 ns           0.248 ns  0.029 ns (``hb_bank3``)
+Slow        2.844 ns           0.402 ns  0.125 ns (``rf_bank1``); hit buffer
+                                         0.087 ns (``hb_bank1``)
+Typical     1.870 ns           0.255 ns  0.106 ns (``rf_bank1``)
+Fast        1.323 ns           0.210 ns  0.092 ns (``rf_bank1``)
 Limit       3.5 ns             0.6 ns    0.15 ns
 =========== ================== ========= =====================================
 
-The readout FIFO's read ports are not covered by that table. With the
-clock check extended to them, run 19's ``rf_bank0`` read clock stands
-0.273 ns from its read registers at the slow corner, over the 0.15 ns
-budget, because the balance had put delay stages ahead of it. From run 21
-the tree stage moves each read clock to the leaf that clocks most of its
+The tree stage moves each read clock to the leaf that clocks most of its
 read registers where that leaf carries the same clock (the readout FIFO's
 ports, on the ungated ``ro_clk``); the hit buffer's read clocks stay on the
-macro tree, since their registers sit behind the read clock gates. A tree
-without dummy loads and sized to its loads (``KIVU_CLOCK_SIZING``) was
-measured in run 21 and is not used, because its skew rose over the limit.
+macro tree, since their registers sit behind the read clock gates. In
+release 1.1, which had no such move, ``rf_bank0`` stood 0.273 ns from its
+read registers at the slow corner. A tree without dummy loads and sized to
+its loads (``KIVU_CLOCK_SIZING``) was measured in run 21 and is not used,
+because its skew rose over the limit.
 
-The slow-corner insertion is 0.094 ns under the planned 3.0 ns. The skew of
-0.521 ns runs from the clock pin of ``hb_bank3`` (2.385 ns) to a readout-FIFO
-pointer register (2.906 ns), and leaves 0.079 ns of the limit. The worst
-clock slew is 54.7 ps against 150 ps, judged at the typical corner alone
-(run 19, est.). The clock takes 24.6 mW of the 59.8 mW drawn on the
-sustained workload at the typical corner (run 19, est.).
+The slow-corner insertion is 0.156 ns under the planned 3.0 ns, and the
+skew of 0.402 ns leaves 0.198 ns of the limit. The worst clock slew of
+release 1.1 was 54.7 ps against 150 ps, judged at the typical corner alone
+(run 19, est.); sign-off's clock check passed on release 1.2. The clock
+takes 24.5 mW of the 59.7 mW drawn on the sustained workload at the typical
+corner (run 22, est.).
 
 12.2 Power grid
 ---------------
@@ -910,7 +910,7 @@ Decap covers at least 8% of the row area and is spread across the core.
 Tied-off spare-cell clusters lie on a grid whose pitch of at most 280 um keeps
 every logic cell within 200 um of one.
 
-The grid of run 19 is listed below.
+The grid of runs 19 and 22 is listed below.
 
 ============================ ==================================================
 Part                         Run 19
@@ -931,14 +931,14 @@ Its figures are given in the table below.
 ============================================ ================================ ======
 Figure                                       Value                            Run
 ============================================ ================================ ======
-Narrowest gap beside a wide TopMetal2 line   5.00 um                          19
-Static drop on VDD                           0.40% (4.81 mV) (est.)           19
-Static drop on VSS                           0.40% (4.74 mV) (est.)           19
-Decap, share of the rows                     12.26%, 0 of 4,200 windows       19
+Narrowest gap beside a wide TopMetal2 line   5.00 um                          22
+Static drop on VDD                           0.41% (4.87 mV) (est.)           22
+Static drop on VSS                           0.43% (5.12 mV) (est.)           22
+Decap, share of the rows                     12.28%, 0 of 4,200 windows       22
                                              of 200 um without decap
-Spare clusters                               72 of 10 cells on an 8 x 9       19
+Spare clusters                               72 of 10 cells on an 8 x 9       22
                                              grid, farthest logic cell
-                                             145.2 um away
+                                             145.5 um away
 ============================================ ================================ ======
 
 The drop was taken at the power of the sustained workload at the typical
@@ -999,21 +999,21 @@ The budgets are summarized in the table below with the run that measures each.
 ===================================== ===================== ============================ =========================
 Item                                  Limit                 Planned                      Measured
 ===================================== ===================== ============================ =========================
-SRAM clock to read register           8.245 ns              7.47 ns, 0.78 ns left        met, run 19
-Search loop                           8.245 ns              4.8 ns before hold padding   +0.280 ns, run 19 (worst
+SRAM clock to read register           8.245 ns              7.47 ns, 0.78 ns left        met, run 22
+Search loop                           8.245 ns              4.8 ns before hold padding   +0.452 ns, run 22 (worst
                                                                                          path of the chip)
-Interpolator to capture register      5.245 ns after launch about 5 ns left              met, run 19
+Interpolator to capture register      5.245 ns after launch about 5 ns left              met, run 22
 Trailing edge to write, no contention 9 cycles              6 cycles                     6, bench assertion
 Trailing edge to write, under load    G - W = 151 cycles    L = 151 cycles               bench assertion,
                                                                                          test=derand_bound
 Merge throughput per channel          4,900 khits/s         4,902 khits/s                4,901, test=workload
-Readout output valid                  12 ns at the pad      about 8 ns                   met, run 19, budget
+Readout output valid                  12 ns at the pad      about 8 ns                   met, run 22, budget
                                                                                          from mean arrival
-Core clock skew                       0.6 ns                                             0.521 ns, run 19
-Core clock insertion from the pad     3.5 ns                3.0 ns                       2.906 ns, run 19
-Macro pin to read register skew       0.15 ns                                            0.085 ns (hit buffer),
-                                                                                         run 19
-Static IR drop per rail at peak       1.6%                                               0.40%, run 19 (est.)
-Placed cells                          62,000                about 38,000 (31,000 at      37,974, run 19
+Core clock skew                       0.6 ns                                             0.402 ns, run 22
+Core clock insertion from the pad     3.5 ns                3.0 ns                       2.844 ns, run 22
+Macro pin to read register skew       0.15 ns                                            0.125 ns (rf_bank1),
+                                                                                         run 22
+Static IR drop per rail at peak       1.6%                                               0.43%, run 22 (est.)
+Placed cells                          62,000                about 35,500 (31,000 at      35,430, run 22
                                                             first)
 ===================================== ===================== ============================ =========================

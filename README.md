@@ -12,114 +12,108 @@ SPI. The chip is one flat level, `kivu_tdc`, with a 72-pad ring, six
 
 ![Routed layout](doc/kivu_tdc_layout.png)
 
-The picture is the merged layout of run 21 with seal ring and fill (fill and
-the lower metals hidden), drawn by `make flow-final-image`
-(`flow/final_image.py`). Run 21 has the floorplan and pad ring of the
-layout of record; its layout is not released (see below).
+The picture is the merged layout of release 1.2 (run 22) with seal ring and
+fill (fill and the lower metals hidden), drawn by `make flow-final-image`
+(`flow/final_image.py`).
 
 ## Status
 
-The design is **not signed off**. The layout of record is still release 1.1
-(run 19, commit 14e7d20): sign-off's verdict on it is **`SIGNOFF OPEN`**,
-with one item open, the top-layer row, whose reason starts with `tool:`. That
-check counts the 56 port nets at the bond pads on TopMetal2, which every
-padded chip has, and gave the same count with `signoff` 1.6d; `make
-check-layers` stands in and passes.
+The design is **not signed off**: sign-off's top-layer row stays open with a
+reason that starts with `tool:`. That check counts the 56 port nets at the
+bond pads on TopMetal2, which every padded chip has; `signoff` 1.6d gave the
+same count again on both builds of run 22, and `make check-layers` stands in
+and passes.
 
-Release 1.2 is **not released**. Its build, run 21 (`make signoff` in a clean
-clone of commit 360638a), reached the merged GDS with 35,420 placed cells and
-639 hold buffers, but sign-off **failed**: the tree stage had moved the hit
-buffer's four SRAM read clocks onto the gated leaves of their read registers,
-which changes the function (`equiv`: 4 macro inputs differ from the
-synthesized netlist; `power` and `ir`: the workload fails on the final
-netlist). Commit 24abce8 lets a read clock move only to a leaf of its own
-clock. A build with it from run 21's placement (not a clean `make`) passed
-sign-off's `equiv` and `slack` checks (setup +0.318 ns, hold +0.113 ns) and
-`make check-clock-tree` at every corner (skew 0.407 ns, insertion 2.856 ns,
-read clock pins at most 0.125 ns, all at slow); the rest of sign-off did
-not run on it (run 21 record, section 5). A clean `make signoff` at the
-current commit is the next step toward release 1.2.
+The layout of record is **release 1.2**, run 22: `make signoff
+FLOW_CORES=6` in a clean clone of commit 0b54bb0 with its own build folder.
+Sign-off's verdict on it is **`SIGNOFF OPEN`**: 28 checks passed, with
+routing open on the `tool:` row alone. Every own check passed on the same
+layout, and `make handoff` and `make handoff-bad` pass on it. `signoff run
+--release` on it gave `SIGNOFF FAIL` on the `tool:` row and on its record
+check, which, run beside the recording run, compared against release 1.1's
+figures; `runs/signoff.csv` now holds release 1.2's. Release 1.1 (run 19,
+commit 14e7d20) stays buildable at its commit. The figures in this README
+come from run 22's build of commit 0b54bb0; later commits change documents
+and the open item's wording only.
 
-A clock tree sized to its loads without dummy loads was built and measured
-from run 19's and run 21's placements (run 21 record, sections 2 and 3). It
-took 19% off the clock power at the tree stage, but from run 21's placement
-it raised the skew there to 0.59 ns and more against 0.33 ns, and sizing the
-branches put the insertion over its limit. It stays in the flow behind
-`KIVU_CLOCK_SIZING=0`; the clock-power and clock-cell targets below are
-missed after those three attempts.
+Release 1.2 brings the scan chains in the clock tree's order (658 hold
+buffers against 2,143), shared tie cells on the SRAMs' constant inputs
+(35,430 placed cells against 37,974), the readout-FIFO read ports under
+their read registers' leaves (0.15 ns budget now met at every read port),
+and an ECO stage that reads each corner's parasitics as sign-off does: it had
+read the search loop 0.27 ns above sign-off at the nominal capacitance, and
+now repairs it to +0.452 ns (run 22 record, sections 1 to 3).
 
 ## Closed and open
 
 Closed: the specification, interface and review tables (wording rows T2,
 T3, T6, T8 to T12 and T14 closed, T7 and T13 with bench cases of their own,
-P1 to P4 added); the RTL with `DERAND_DEPTH` = 6 and its freeze; the bench,
-the review cases and the reference model; constraints for both modes; the
-flow from synthesis to the merged GDS from `make`; the scan chains in the
-clock tree's order by default; shared tie cells on the SRAMs' constant
-inputs; the SRAM read clock check over every read port, with a failing
-case; the design-repair breakdown (specification, section 11.4).
+P1 to P4 with the release 1.2 run that covers each); the RTL with
+`DERAND_DEPTH` = 6 and its freeze; the bench, the review cases and the
+reference model; constraints for both modes; the flow from synthesis to the
+merged GDS from `make`; the scan chains in the clock tree's order; shared
+tie cells on the SRAMs' constant inputs; the SRAM read clock check over
+every read port, with a failing case; the design-repair breakdown
+(specification, section 11.4); the ECO's corner parasitics and the setup
+margin of +0.40 ns.
 
 Open:
 
-- Release 1.2: the read-clock fix is committed, and a clean `make signoff`
-  at it has not run.
 - Sign-off's top-layer row (`tool:`, see above), which also keeps
   `signoff run --release` from passing on any layout.
-- Clock power and clock-tree cells: missed after three attempts (run 21
-  record, section 3). Total power, of which the clock is 41%, was not
-  measured on a passing layout.
-- Setup margin of +0.40 ns: the flow's ECO reads the search loop 0.27 ns
-  above sign-off (runs 20 and 21), and the cause is not yet found.
-- Release 1.1's readout-FIFO read port `rf_bank0` misses the 0.15 ns budget
-  at the slow corner (0.273 ns); the flow now puts those ports on their
-  registers' leaves.
+- Clock power (24.5 mW against 16 mW) and clock-tree cells (2,563 against
+  1,200): missed after three attempts (run 21 record, section 3). The tree
+  builder balances the gated branches with dummy loads and 16x buffers;
+  without them the skew rose to 0.59 ns and more.
+- Total power (59.7 mW against 52 mW): missed, since the clock power is.
+  The clock takes 24.5 mW of it and the pads, driving their 10 pF board
+  loads, 16.7 mW, which this work does not change; fewer hold buffers and
+  tie cells took total power down by 0.17 mW.
 
 ## Targets
 
 The specification's targets are given below with the figures of the layout
-of record (run 19).
+of record, release 1.2 (run 22), and of release 1.1 (run 19).
 
-| Target | Limit | Release 1.1 (run 19) | How measured | State |
+| Target | Limit | Release 1.2 (run 22) | Release 1.1 (run 19) | How measured | State |
+|---|---|---|---|---|---|
+| Setup, core_clk 8.5 ns, slow corner | slack >= 0 | +0.452 ns (search loop, `window_start[1]` to `hit_count[11]`) | +0.280 ns | signoff slack | met |
+| Hold, func, slow and fast | slack >= 0 | +0.340 ns slow (`rf_bank1` `A_DIN[27]`), +0.121 ns fast (a derandomizer `SCD`) | +0.237, +0.109 ns | signoff slack | met |
+| Hold, shift, slow and fast | slack >= 0 | +0.340 ns slow (`rf_bank1` `A_DIN[27]`), +0.112 ns fast (`u_sync_overrun.u_stage0/D`) | +0.237, +0.109 ns | signoff slack | met |
+| Slew, capacitance, fanout | kit and macro limits | none over, SRAM pins included | none over | signoff electrical | met |
+| Clock slew, port skew | 150 ps, per clock | met in both modes | met | signoff clocks | met |
+| Core clock skew over every sink | 0.6 ns | 0.402 ns slow, 0.255 typical, 0.210 fast | 0.521 ns slow, 0.341 typical, 0.248 fast | `make check-clock-tree` | met |
+| Core clock insertion from the pad | 3.5 ns | 2.844 ns slow | 2.906 ns slow | `make check-clock-tree` | met |
+| SRAM read clock pins to their read registers | 0.15 ns | 0.125 ns worst (rf_bank1 at slow); hit buffer at most 0.087 ns | 0.085 ns hit buffer; rf_bank0 0.273 ns | `make check-clock-tree` | met |
+| Merge throughput per channel | 4,900 khits/s | 4,901 khits/s | 4,901 khits/s | bench test=workload | met |
+| Trailing edge to buffer write, no contention | 9 cycles | at most 9 in every bench run (six stages, specification 3.1) | same | bench assertion | met |
+| Die area (outline fixed at RTL freeze) | 6,310,400 um2 | 2,465 x 2,560 um | same | signoff goals | met |
+| Starting utilization | 52% | 52.52% | 52.52% | `make check-cells` | met |
+| Decap share of row area, spread | 8%, every 200 um window | 12.28%, 0 of 4,200 windows without | 12.26%, 0 of 4,200 without | `make check-cells` | met |
+| Spare-cell distance | 200 um | 145.5 um | 145.2 um | `make check-cells` | met |
+| TopMetal2 wide-line spacing (TM2.bR) | 5 um | 5.00 um narrowest | 5.00 um | `make check-tm2` | met |
+| Static IR drop per rail at peak | 1.6% | 0.41% VDD, 0.43% VSS (est.) | 0.40%, 0.40% | signoff ir | met |
+| Antennas, router's checker and stricter deck (ratio 220) | none over | none over (2 gates reported by the stricter deck, both at or under 220) | none over | signoff antenna, `make check-antenna` | met |
+| LVS, DRC on the merged, filled GDS | clean | clean | clean | signoff lvs, drc | met |
+| Signals on Metal1 to Metal5 | no net above | none above Metal5 (sign-off counts the 56 bond pads: `tool:` row) | same | `make check-layers` | met by the own check |
+| Scan chains, memory test, reset on the final netlist | pass | 3 x 1,890 flops shift through; faults reported; no unknown output | same | own simulations | met |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 20 of 20; 100% lines, 99.7% branches | 29 of 30, 20 of 20; 100% lines, 99.7% branches | signoff mutants, coverage | met |
+
+The power and area recovery targets of release 1.2 are given below, all
+from run 22's layout (sign-off's figures unless stated).
+
+| Figure | Release 1.1 (run 19) | Release 1.2 (run 22) | Target | State |
 |---|---|---|---|---|
-| Setup, core_clk 8.5 ns, slow corner | slack >= 0 | +0.280 ns (search loop, `rd_data[70]` to `hit_count[11]`) | signoff slack | met |
-| Hold, func and shift, slow and fast | slack >= 0 | +0.237 ns slow, +0.109 ns fast; sign-off's report gives the same worst endpoints in both modes (`rf_bank0` `A_DIN[27]`, a derandomizer `SCD`) | signoff slack | met |
-| Slew, capacitance, fanout | kit and macro limits | none over, SRAM pins included | signoff electrical | met |
-| Clock slew, port skew | 150 ps, per clock | met in both modes | signoff clocks | met |
-| Core clock skew over every sink | 0.6 ns | 0.521 ns slow, 0.341 typical, 0.248 fast | `make check-clock-tree` | met |
-| Core clock insertion from the pad | 3.5 ns | 2.906 ns slow | `make check-clock-tree` | met |
-| SRAM read clock pins to their read registers | 0.15 ns | hit-buffer banks 0.085 ns; readout-FIFO bank rf_bank0 0.273 ns at slow | `make check-clock-tree`, extended to the FIFO read ports after run 19 | missed (FIFO) |
-| Merge throughput per channel | 4,900 khits/s | 4,901 khits/s | bench test=workload | met |
-| Trailing edge to buffer write, no contention | 9 cycles | at most 9 in every bench run (the hit path has six stages, specification 3.1) | bench assertion | met |
-| Die area (outline fixed at RTL freeze) | 6,310,400 um2 | 2,465 x 2,560 um | signoff goals | met |
-| Starting utilization | 52% | 52.52% | `make check-cells` | met |
-| Decap share of row area, spread | 8%, every 200 um window | 12.26%, 0 of 4,200 windows without | `make check-cells` | met |
-| Spare-cell distance | 200 um | 145.2 um | `make check-cells` | met |
-| TopMetal2 wide-line spacing (TM2.bR) | 5 um | 5.00 um narrowest | `make check-tm2` | met |
-| Static IR drop per rail at peak | 1.6% | 0.40% VDD, 0.40% VSS (est.) | signoff ir | met |
-| Antennas, router's checker and stricter deck (ratio 220) | none over | none over | signoff antenna, `make check-antenna` | met |
-| LVS, DRC on the merged, filled GDS | clean | clean (830 Pad.fR markers where the kit's bond pad meets its I/O cell, not counted by sign-off) | signoff lvs, drc | met |
-| Signals on Metal1 to Metal5 | no net above | none above Metal5 (sign-off counts the 56 bond pads: `tool:` row) | `make check-layers` | met by the own check |
-| Scan chains, memory test, reset on the final netlist | pass | 3 x 1,890 flops shift through; faults reported; no unknown output | own simulations | met |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 20 of 20; 100% lines, 99.7% branches | signoff mutants, coverage | met |
-
-The power and area recovery targets of release 1.2 are given below. Run 21
-is the failed release build; its figures are sign-off's where it ran and the
-flow's otherwise. The fixed build is the read-clock fix built from run 21's
-placement (run 21 record, section 5), on which only `equiv`, `slack` and the
-clock-tree check ran.
-
-| Figure | Release 1.1 (run 19) | Run 21 | Target | State |
-|---|---|---|---|---|
-| Clock power, sustained workload | 24.6 mW | not measured (workload failed); tree stage 26.7 mW against run 19's 26.9 (default activity) | 16 mW | missed, 3 attempts (run 21 record) |
-| Total power, sustained workload | 59.8 mW | not measured | 52 mW | open |
-| Hold buffers, both modes | 2,143 | 639 | 800 | met in run 21, not released |
-| Clock tree cells (tree, balance, dummy loads) | 2,578 | 2,566 | 1,200, no unexplained dummy load | missed; 1,178 with the sized tree, whose skew failed |
-| Placed cells | 37,974 | 35,420 | 35,500 | met in run 21, not released |
-| Setup slack at slow | +0.280 ns | +0.184 ns (sign-off); +0.318 ns on the fixed build | +0.40 ns | missed: the ECO reads this path 0.27 ns above sign-off |
-| Core clock skew at slow | 0.521 ns | 0.407 ns on the fixed build (section 5 of the record) | 0.52 ns | met on the fixed build, not released |
-| Core clock insertion from the pad at slow | 2.906 ns | 2.856 ns on the fixed build | 3.0 ns | met on the fixed build, not released |
-| SRAM read clock pins | 0.085 ns hit buffer; 0.273 ns FIFO | 0.125 ns worst, FIFO included, on the fixed build | 0.15 ns at every read port | met on the fixed build, not released |
-| Hold slack at fast, each mode | +0.109 ns | +0.123 ns func, +0.104 ns shift | +0.10 ns | met in run 21, not released |
+| Clock power, sustained workload | 24.6 mW | 24.5 mW | 16 mW | missed, 3 attempts (run 21 record, section 3) |
+| Total power, sustained workload | 59.8 mW | 59.7 mW | 52 mW | missed (see Open) |
+| Hold buffers, both modes | 2,143 | 658 (`scripts/cell_breakdown.tcl`) | 800 | met |
+| Clock tree cells (tree, balance, dummy loads) | 2,578 | 2,563 (1,714 tree, 209 balance, 640 dummy loads) | 1,200, no unexplained dummy load | missed, 3 attempts; 1,178 with the sized tree, whose skew failed |
+| Placed cells | 37,974 | 35,430 | 35,500 | met |
+| Setup slack at slow | +0.280 ns | +0.452 ns | +0.40 ns | met |
+| Core clock skew at slow | 0.521 ns | 0.402 ns | 0.52 ns | met |
+| Core clock insertion from the pad at slow | 2.906 ns | 2.844 ns | 3.0 ns | met |
+| SRAM read clock pins | 0.085 ns hit buffer; 0.273 ns FIFO | 0.125 ns (rf_bank1) | 0.15 ns at every read port | met |
+| Hold slack at fast, each mode | +0.109 ns | +0.121 ns func, +0.112 ns shift | +0.10 ns | met |
 
 ## Releases
 
@@ -129,8 +123,13 @@ checkout with its own build folder, builds the release's layout.
 
 | Release | Commit | Run | `make signoff` | `make handoff`, `handoff-bad` | `signoff run --release` |
 |---|---|---|---|---|---|
-| 1.1 | 14e7d20 | 19 | `SIGNOFF OPEN`, 28 passed, open: routing (`tool:` row); every own check passed; exit 0 | 14 read-backs pass; each fails on its bad case | not run on this layout; on run 18's, `SIGNOFF FAIL` on the top-layer row alone, which a release cannot leave open |
-| 1.2 | (360638a built) | 21 | `SIGNOFF FAIL` on `equiv` and the workload (`power`, `ir`); stopped after 21 checks | not run | started beside the recording run and stopped with it |
+| 1.1 | 14e7d20 | 19 | `SIGNOFF OPEN`, 28 passed, open: routing (`tool:` row); every own check passed; exit 0 | 14 read-backs pass; each fails on its bad case | not run on this layout; on run 18's, `SIGNOFF FAIL` on the top-layer row alone |
+| 1.2 | 0b54bb0 | 22 | `SIGNOFF OPEN`, 28 passed, open: routing (`tool:` row); every own check passed | 14 read-backs pass (128 s); 9 checks fail on their 10 bad cases | `SIGNOFF FAIL`: routing (`tool:` row) and record; run beside the recording run, it compared against release 1.1's committed figures |
+
+A first build for 1.2 (run 21, commit 360638a) failed sign-off on four SRAM
+read clocks that its tree stage had moved (`equiv`); commit 24abce8 fixed
+it, and a clean `make signoff` of 90feef6 (run 22 record, section 5) gave
+`SIGNOFF OPEN`, 28 passed, open: routing (`tool:` row), with every own check passing on its layout.
 
 ## Documents
 
@@ -160,9 +159,8 @@ placement with scan, then the floorplan and scan checks with their failing
 cases, the scan shift simulation, `signoff run --early` on the placed
 database, and the failing cases of the floorplan and layer checks. It ends
 with a count of its seven steps, `ci: 7 passed, 0 failed`. It passed in a
-clean clone with an empty HOME at commit 51bc2c6 in 15.3 minutes on this
-machine, with 4 threads for sign-off and the flow while a flow run shared
-it.
+clean clone with an empty HOME at commit 0b54bb0 in 12.5 minutes on this
+machine, with 4 threads, while two sign-off runs shared it.
 
 | Target | Result |
 |---|---|
