@@ -169,10 +169,19 @@ started ten minutes after the recording run, on the same layout::
 
 Its other 28 checks passed. The record check compared the new figures with
 release 1.1's in ``runs/signoff.csv``, which the recording run had not yet
-written over; the file is committed with release 1.2's figures after this
-run, and ``--release`` (which runs every check, about 1 h 45 min with the
-design-rule decks) was not run again in this session. The top-layer row
-keeps it from passing on any layout.
+written over. With the recorded figures in place, a second ``signoff run
+--release`` (10 threads, ``--out build/signoff/release2``, 18:41 to 19:07
+UTC) on the same layout gave::
+
+    FAIL  routing      5 of 6 items passed, 678 s   (the tool: top-layer row)
+    PASS  lvs          24 of 24 items passed, 1334 s
+    PASS  drc          3 of 3 items passed, 1532 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL kivu_tdc (not signed off): 29 passed; failed: routing;
+                 not applicable: frozen, rebuilt, levels, faults
+
+The top-layer row alone keeps ``--release`` from passing, as it would on
+any padded layout.
 
 5 Clean Build of Commit 90feef6
 ===============================
@@ -237,7 +246,7 @@ Worst SRAM read clock pin, slow          0.273 ns         0.125 ns
                                          (rf_bank0)       (rf_bank1)
 Hand-off read-backs                      14 pass          14 pass
 ``signoff run --release``                not run          FAIL: routing
-                                                          (``tool:``), record
+                                                          (``tool:``) alone
 ======================================== ================ ===================
 
 7 Targets of the Recovery

@@ -72,7 +72,11 @@ Command                            Verdict
 commit 0b54bb0)
 ``make handoff``,                  Every view built and read back, 14 checks in 128 s; 9 checks fail on their 10 bad cases
 ``make handoff-bad``
-``signoff run --release``          ``SIGNOFF FAIL``, 28 passed, failed: routing (``tool:`` row) and record (run beside the recording run, it compared against release 1.1's figures)
+``signoff run --release``          ``SIGNOFF FAIL``, 29 passed, failed: routing
+                                   (``tool:`` row) alone, with ``runs/signoff.csv``
+                                   holding the recorded figures; a first run beside
+                                   the recording run also failed record against
+                                   release 1.1's figures
 ================================== ==================================================
 
 Items left open with release 1.2:

@@ -24,14 +24,13 @@ bond pads on TopMetal2, which every padded chip has; `signoff` 1.6d gave the
 same count again on both builds of run 22, and `make check-layers` stands in
 and passes.
 
-The layout of record is **release 1.2**, run 22: `make signoff
-FLOW_CORES=6` in a clean clone of commit 0b54bb0 with its own build folder.
-Sign-off's verdict on it is **`SIGNOFF OPEN`**: 28 checks passed, with
-routing open on the `tool:` row alone. Every own check passed on the same
-layout, and `make handoff` and `make handoff-bad` pass on it. `signoff run
---release` on it gave `SIGNOFF FAIL` on the `tool:` row and on its record
-check, which, run beside the recording run, compared against release 1.1's
-figures; `runs/signoff.csv` now holds release 1.2's. Release 1.1 (run 19,
+The layout of record is **release 1.2**, run 22: `make signoff FLOW_CORES=6`
+in a clean clone of commit 0b54bb0 with its own build folder. Sign-off's
+verdict on it is **`SIGNOFF OPEN`**: 28 checks passed, with routing open on
+the `tool:` row alone. Every own check passed on the same layout, and `make
+handoff` and `make handoff-bad` pass on it. `signoff run --release` on it,
+with `runs/signoff.csv` holding its recorded figures, gave `SIGNOFF FAIL` on
+the `tool:` row alone (29 passed, record included). Release 1.1 (run 19,
 commit 14e7d20) stays buildable at its commit. The figures in this README
 come from run 22's build of commit 0b54bb0; later commits change documents
 and the open item's wording only.
@@ -124,7 +123,7 @@ checkout with its own build folder, builds the release's layout.
 | Release | Commit | Run | `make signoff` | `make handoff`, `handoff-bad` | `signoff run --release` |
 |---|---|---|---|---|---|
 | 1.1 | 14e7d20 | 19 | `SIGNOFF OPEN`, 28 passed, open: routing (`tool:` row); every own check passed; exit 0 | 14 read-backs pass; each fails on its bad case | not run on this layout; on run 18's, `SIGNOFF FAIL` on the top-layer row alone |
-| 1.2 | 0b54bb0 | 22 | `SIGNOFF OPEN`, 28 passed, open: routing (`tool:` row); every own check passed | 14 read-backs pass (128 s); 9 checks fail on their 10 bad cases | `SIGNOFF FAIL`: routing (`tool:` row) and record; run beside the recording run, it compared against release 1.1's committed figures |
+| 1.2 | 0b54bb0 | 22 | `SIGNOFF OPEN`, 28 passed, open: routing (`tool:` row); every own check passed | 14 read-backs pass (128 s); 9 checks fail on their 10 bad cases | `SIGNOFF FAIL`, 29 passed, failed: routing (`tool:` row) alone; a first run beside the recording run also failed record against release 1.1's figures |
 
 A first build for 1.2 (run 21, commit 360638a) failed sign-off on four SRAM
 read clocks that its tree stage had moved (`equiv`); commit 24abce8 fixed
@@ -159,8 +158,8 @@ placement with scan, then the floorplan and scan checks with their failing
 cases, the scan shift simulation, `signoff run --early` on the placed
 database, and the failing cases of the floorplan and layer checks. It ends
 with a count of its seven steps, `ci: 7 passed, 0 failed`. It passed in a
-clean clone with an empty HOME at commit 0b54bb0 in 12.5 minutes on this
-machine, with 4 threads, while two sign-off runs shared it.
+clean clone with an empty HOME at commit 305f3fe in 12.5 minutes on this
+machine, with 4 threads, while a sign-off run shared it.
 
 | Target | Result |
 |---|---|
