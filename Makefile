@@ -11,6 +11,7 @@ SIGNOFF_CORES  ?= 8
 SIGNOFF_OUT     = build/signoff
 
 include flow/flow.mk
+include flow/base.mk
 include tests/scan/scan.mk
 
 .PHONY: all ci ci-function ci-layout function bench mutants coverage early signoff signoff-scan-sim \
