@@ -143,7 +143,8 @@ the trigger and apply to it, whatever is written to them later.
 Up to eight triggers wait in the trigger queue. A trigger that finds the queue full,
 or that arrives while a memory test is pending or running, is dropped. Its event
 number is still used, and the next trigger that enters the queue has HDR_LOST set
-in its header.
+in its header. ``STATUS.QUEUE_FULL`` is 1 while the queue holds eight triggers, so
+that the next trigger would be dropped, and 0 after either reset.
 
 5.2 Window
 ----------
@@ -282,9 +283,11 @@ Bits    MOSI        MISO
 ======= =========== ==============================================================
 
 A read frame has bit 31 low and its data bits are ignored. Its result therefore
-arrives in the next frame. The first frame after ``core_rst_n`` shifts out zero on
-``spi_miso``. A write to a read-only or unmapped address changes
-nothing, and an unmapped address reads as 0.
+arrives in the next frame. The bits of ``STATUS`` are sampled in the core cycle
+that loads the read word for ``spi_miso``, one core cycle after the frame is
+applied. The first frame after ``core_rst_n`` shifts out zero on ``spi_miso``. A
+write to a read-only or unmapped address changes nothing, and an unmapped address
+reads as 0.
 
 8.2 Registers
 -------------
@@ -303,11 +306,15 @@ Address Name         Access Reset      Fields
 0x04    CHAN_EN      RW     0xFFFFFF   23:0 one enable for each channel
 0x05    STATUS       RO     0x000070   0 MBIST_WAIT, 1 MBIST_BUSY, 2 MBIST_DONE,
                                        3 MBIST_FAIL, 4 QUEUE_EMPTY, 5 FIFO_EMPTY,
-                                       6 SEARCH_IDLE
+                                       6 SEARCH_IDLE, 7 QUEUE_FULL
 0x06    MBIST_RESULT RO     0x000000   5:0 failing macro: hit-buffer banks 0 to 3, then
                                        readout FIFO banks 0 and 1
-0x07    CHIP_ID      RO     0x4B5401   Part and revision
+0x07    CHIP_ID      RO     0x4B5402   Part and revision
 ======= ============ ====== ========== ==================================================
+
+The map is that of revision 2 of the part. Revision 1 (releases 1.1 and 1.2)
+reads 0x4B5401 from ``CHIP_ID`` and 0 from ``STATUS`` bit 7, and software tells
+the two revisions apart by ``CHIP_ID``.
 
 Changing ``CHAN_EN`` or ``CTRL.ACQ_EN`` takes effect for edges two cycles after the
 write is applied. A pairing in progress completes normally.
@@ -359,6 +366,10 @@ Buffer row written and read in the same cycle   The search never uses an entry a
 Trigger arrives during a search                 Queued with its own T, offset and width;
                                                 searched after the current event
 Trigger arrives with the queue full             Dropped; HDR_LOST on the next queued one
+Trigger entering or leaving the queue in the    The read shows the new state, because
+cycle in which a read of ``STATUS`` is applied  ``STATUS`` is sampled one core cycle later,
+                                                in the cycle that loads the read word. The
+                                                same holds for every ``STATUS`` bit
 SPI write to a window register while triggers   Queued triggers keep their stored window;
 are queued                                      the new value applies to later triggers
 Trigger entering the core domain in the cycle   The trigger takes the old value. One sampled

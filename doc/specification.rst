@@ -377,6 +377,8 @@ visible, and ``trig_queue`` stamps the trigger with the coarse count on arrival
 and stores the window registers with it (rule 1). The queue holds eight
 triggers. A trigger that finds it full, or that arrives while a memory test is
 pending or running, is dropped, and the next queued trigger carries HDR_LOST.
+In revision 2 of the part (section 14) the valid bit of the queue's eighth entry
+is read as ``STATUS.QUEUE_FULL``.
 
 ``ro_fifo`` holds 1,024 words in two macros, even words in ``rf_bank0`` and odd
 words in ``rf_bank1``. The search can write two words in one cycle. Each bank
@@ -495,6 +497,10 @@ synchronizer, one to apply the frame and one to load the read word. The
 pins, so the read word is stable whenever ``spi_sck`` runs and the crossing
 needs no synchronizer. The hold register changes only at the end of a frame,
 at least 3.4 us after the previous one.
+
+Revision 2 of the part (section 14) reads 0x4B5402 from ``CHIP_ID`` and adds
+``STATUS.QUEUE_FULL`` as bit 7. Like every ``STATUS`` bit, it is sampled in the
+cycle that loads the read word, and both resets clear it with the queue.
 
 8 Memory Test
 =============
@@ -1017,3 +1023,21 @@ Static IR drop per rail at peak       1.6%                                      
 Placed cells                          62,000                about 35,500 (31,000 at      35,430, run 22
                                                             first)
 ===================================== ===================== ============================ =========================
+
+14 Revisions
+============
+
+The revisions of the part are listed below. Software tells them apart by
+``CHIP_ID``.
+
+======== =========== ========== ===================================================
+Revision Releases    CHIP_ID    Change
+======== =========== ========== ===================================================
+1        1.1, 1.2    0x4B5401   Base revision
+2        1.3         0x4B5402   ``STATUS.QUEUE_FULL`` (bit 7) added, made as a
+                                metal-only change on the layout of release 1.2
+                                with spare gates
+======== =========== ========== ===================================================
+
+Revision 2 changes no port, pad, format or timing budget, and no register
+other than ``STATUS`` and ``CHIP_ID``.

@@ -32,7 +32,7 @@ package kivu_model_pkg;
   localparam int ADDR_MBIST      = 7'h06;
   localparam int ADDR_CHIP_ID    = 7'h07;
 
-  localparam int CHIP_ID_VALUE = 24'h4B5401;
+  localparam int CHIP_ID_VALUE = 24'h4B5402;   // revision 2
 
   // Margins around events whose exact cycle the interface leaves open.
   // A register write is applied a few core cycles after its frame ends, and an

@@ -27,6 +27,7 @@ module cfg_regs (
   input  logic        mbist_fail,
   input  logic [5:0]  mbist_result,
   input  logic        queue_empty,
+  input  logic        queue_full,
   input  logic        fifo_empty,
   input  logic        search_idle
 );
@@ -39,7 +40,7 @@ module cfg_regs (
   localparam logic [6:0]  ADDR_STATUS       = 7'h05;
   localparam logic [6:0]  ADDR_MBIST_RESULT = 7'h06;
   localparam logic [6:0]  ADDR_CHIP_ID      = 7'h07;
-  localparam logic [23:0] CHIP_ID           = 24'h4B5401;
+  localparam logic [23:0] CHIP_ID           = 24'h4B5402;   // revision 2
 
   // Frame crossing synchronizers
   // These run through reset, so the reference taken at reset release is the
@@ -139,6 +140,9 @@ module cfg_regs (
   end
 
   // Read back after the write
+  // The read word loads in the respond cycle, one after the frame is applied,
+  // so every STATUS bit is its value in that cycle (revision 2 adds
+  // QUEUE_FULL, bit 7, the trigger queue's eighth entry being valid).
   logic        respond;
   logic [6:0]  read_addr;
   logic [23:0] read_data;
@@ -162,7 +166,7 @@ module cfg_regs (
       ADDR_WIN_WIDTH:    read_data = {16'd0, win_width};
       ADDR_HIT_LIMIT:    read_data = {12'd0, hit_limit};
       ADDR_CHAN_EN:      read_data = chan_en;
-      ADDR_STATUS:       read_data = {17'd0, search_idle, fifo_empty, queue_empty,
+      ADDR_STATUS:       read_data = {16'd0, queue_full, search_idle, fifo_empty, queue_empty,
                                       mbist_fail, mbist_done, mbist_busy, mbist_wait};
       ADDR_MBIST_RESULT: read_data = {18'd0, mbist_result};
       ADDR_CHIP_ID:      read_data = CHIP_ID;

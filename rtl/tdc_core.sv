@@ -137,6 +137,7 @@ module tdc_core #(
   logic        mbist_fail;
   logic [5:0]  mbist_result;
   logic        queue_empty;
+  logic        queue_full;
   logic        fifo_empty;
   logic        search_idle;
 
@@ -173,6 +174,7 @@ module tdc_core #(
     .mbist_fail     (mbist_fail),
     .mbist_result   (mbist_result),
     .queue_empty    (queue_empty),
+    .queue_full     (queue_full),
     .fifo_empty     (fifo_empty),
     .search_idle    (search_idle)
   );
@@ -391,7 +393,8 @@ module tdc_core #(
     .head_pointer  (head_pointer),
     .head_writes   (head_writes),
     .pop           (head_pop),
-    .empty         (queue_empty)
+    .empty         (queue_empty),
+    .full          (queue_full)
   );
 
   // ---------------------------------------------------------------------------

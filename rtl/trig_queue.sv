@@ -32,7 +32,8 @@ module trig_queue #(
   output logic [11:0] head_writes,
   input  logic        pop,
 
-  output logic        empty
+  output logic        empty,
+  output logic        full
 );
 
   localparam int          DEPTH     = 8;
@@ -188,6 +189,7 @@ module trig_queue #(
   assign head_pointer  = entry[0].pointer;
   assign head_writes   = entry[0].writes;
   assign empty         = !entry[0].valid;
+  assign full          = entry[DEPTH - 1].valid;   // the next trigger would be dropped
 
   // --------------------------------------------------------------------------
   // Assertions

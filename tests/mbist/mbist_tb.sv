@@ -135,8 +135,8 @@ module tb;
              status, polls, $realtime / 1000.0, result, expected);
 
     ok = 1'b1;
-    if (chip_id !== 24'h4B5401) begin
-      $display("error: CHIP_ID 0x%06h, not 0x4B5401", chip_id);
+    if (chip_id !== 24'h4B5402) begin
+      $display("error: CHIP_ID 0x%06h, not 0x4B5402", chip_id);
       ok = 1'b0;
     end
     if (status[STATUS_DONE] !== 1'b1) begin
