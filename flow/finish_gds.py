@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 # Run as: klayout -n sg13g2 -zz -r finish_gds.py -rd input=IN.gds
 #         -rd seal=SEAL.gds -rd output=OUT.gds -rd top=kivu_tdc
+#         [-rd front_end=BASE.gds]
 
 import time
 
@@ -88,6 +89,37 @@ def layer_region(number, datatype=0, skip=()):
         shapes.unselect_cells(list(skip))
     return db.Region(shapes)
 
+
+# ------------------------------------------------------------------------------
+# Front-end fill of the base
+# ------------------------------------------------------------------------------
+# A metal-only revision copies the Activ and GatPoly fill of its base layout
+# as it stands (-rd front_end=BASE.gds). Routing vias are instances of the top
+# cell, so fill made again would move tiles around every added or moved via,
+# and those are front-end masks. The base is read before the metal fill so
+# that a wrong one stops the run at once.
+FRONT_END_CELLS = ("kivu_fill_Activ", "kivu_fill_GatPoly")
+base_fill = globals().get("front_end")
+if base_fill:
+    base = db.Layout()
+    base.read(base_fill)
+    base_top = base.cell(top.name)
+    if base_top is None or base.dbu != dbu:
+        raise RuntimeError(f"{base_fill} has no cell {top.name} at {dbu} um per unit")
+    sources = [base.cell(name) for name in FRONT_END_CELLS]
+    if None in sources:
+        raise RuntimeError(f"{base_fill} lacks one of the cells {', '.join(FRONT_END_CELLS)}")
+    source_indexes = {source.cell_index() for source in sources}
+    for number in (1, 5):
+        index = base.find_layer(number, FILL_DATATYPE)
+        if index is None:
+            raise RuntimeError(f"{base_fill} has no {number}/{FILL_DATATYPE} fill")
+        for cell in base.each_cell():
+            if cell.cell_index() not in source_indexes and not cell.shapes(index).is_empty():
+                raise RuntimeError(f"{base_fill} has {number}/{FILL_DATATYPE} shapes in cell {cell.name}")
+    for source in sources:
+        if source.child_cells() or list(source.each_parent_cell()) != [base_top.cell_index()]:
+            raise RuntimeError(f"{base_fill}: {source.name} is not a leaf cell placed in {top.name} alone")
 
 # ------------------------------------------------------------------------------
 # Seal ring
@@ -236,24 +268,38 @@ for name, (number, width, height, space, clearance) in LAYERS.items():
 # Both clear the drawn front-end layers by the larger of their rules. Every
 # front-end shape lies inside an instance outline except the seal ring's,
 # which sit in the top cell itself, so only those are read shape by shape.
-front_end = outlines.sized(um(1.5))
-for layer_number in POLY_KEEPOUT:
-    index = layout.find_layer(layer_number, 0)
-    if index is not None:
-        front_end += db.Region(top.shapes(index)).sized(um(1.5))
-number, width, height, space_x, space_y, clearance = ACTIV
-offsets, stripe_width, cap = STRIPES
-shapes = [(number, db.Box(0, 0, um(width), um(height)))]
-for offset in offsets:
-    shapes.append((5, db.Box(um(offset), -um(cap), um(offset + stripe_width), um(height + cap))))
-activ = fill_cell("Activ", shapes)
-place_fill("Activ with GatPoly stripes", activ, width, height, space_x, space_y, inside - front_end)
+if base_fill:
+    for source in sources:
+        target = layout.create_cell(source.name)
+        target.copy_shapes(source)
+        tiles = 0
+        for instance in base_top.each_inst():
+            if instance.cell_index == source.cell_index():
+                array = instance.cell_inst.dup()
+                array.cell_index = target.cell_index()
+                top.insert(array)
+                tiles += array.size()
+        print(f"Fill {source.name}: {tiles} tiles copied from {base_fill}, {time.time() - start:.0f} s")
+else:
+    drawn_front_end = outlines.sized(um(1.5))
+    for layer_number in POLY_KEEPOUT:
+        index = layout.find_layer(layer_number, 0)
+        if index is not None:
+            drawn_front_end += db.Region(top.shapes(index)).sized(um(1.5))
+    number, width, height, space_x, space_y, clearance = ACTIV
+    offsets, stripe_width, cap = STRIPES
+    shapes = [(number, db.Box(0, 0, um(width), um(height)))]
+    for offset in offsets:
+        shapes.append((5, db.Box(um(offset), -um(cap), um(offset + stripe_width), um(height + cap))))
+    activ = fill_cell("Activ", shapes)
+    place_fill("Activ with GatPoly stripes", activ, width, height, space_x, space_y,
+               inside - drawn_front_end)
 
-# Separate GatPoly tiles where Activ tiles do not fit
-number, width, height, space, clearance = GATPOLY
-poly = fill_cell("GatPoly", [(number, db.Box(0, 0, um(width), um(height)))])
-free = inside - front_end - fill_shapes(1).sized(um(1.1)) - fill_shapes(5).sized(um(space))
-place_fill("GatPoly", poly, width, height, space, space, free)
+    # Separate GatPoly tiles where Activ tiles do not fit
+    number, width, height, space, clearance = GATPOLY
+    poly = fill_cell("GatPoly", [(number, db.Box(0, 0, um(width), um(height)))])
+    free = inside - drawn_front_end - fill_shapes(1).sized(um(1.1)) - fill_shapes(5).sized(um(space))
+    place_fill("GatPoly", poly, width, height, space, space, free)
 
 layout.write(output)
 print(f"Finished {output} in {time.time() - start:.0f} s")

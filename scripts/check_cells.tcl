@@ -227,8 +227,11 @@ if {$empty > 0} {
 # ------------------------------------------------------------------------------
 # Spare clusters
 # ------------------------------------------------------------------------------
-# Spares are found by name (spare_ROW_COLUMN_*) or dont_touch. A cluster counts
-# only if every input of its gates is on a net driven by one of its tie cells.
+# Spares are found by name (spare_ROW_COLUMN_*) or dont_touch. A gate is used
+# once an input is on a net with a driver other than its cluster's tie cells,
+# or its output drives a sink. A gate that is not used must keep every input
+# on the cluster's tie nets, and no gate may leave an input floating (no net
+# or no driver). A tied-off cluster gives spare reach while a gate is free.
 foreach inst $spare_insts {
     set name [$inst getName]
     if {![regexp {^(spare_\d+_\d+)_} $name -> cluster]} {
@@ -238,9 +241,25 @@ foreach inst $spare_insts {
 }
 set clusters {}
 set untied {}
-foreach cluster [lsort [array names members]] {
+set floating_gates {}
+set used_count 0
+set free_count 0
+foreach cluster [lsort -dictionary [array names members]] {
+    set tie_nets {}
+    foreach inst $members($cluster) {
+        if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend tie_nets [[$iterm getNet] getName]
+                }
+            }
+        }
+    }
+
     set tied 1
     set gates 0
+    set free {}
+    set used {}
     set xs {}
     set ys {}
     foreach inst $members($cluster) {
@@ -251,38 +270,104 @@ foreach cluster [lsort [array names members]] {
             continue
         }
         incr gates
+        set use 0
+        set floating {}
         foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal]} {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal]} {
+                if {$net eq "NULL"} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    if {[$other isInputSignal]} {
+                        set use 1
+                    }
+                }
+                foreach bterm [$net getBTerms] {
+                    if {[$bterm getIoType] ne "INPUT"} {
+                        set use 1
+                    }
+                }
                 continue
             }
-            set net [$iterm getNet]
-            set driver ""
+            if {![$iterm isInputSignal] || ($net ne "NULL" && [$net getName] in $tie_nets)} {
+                continue
+            }
+            set driven 0
             if {$net ne "NULL"} {
                 foreach other [$net getITerms] {
                     if {[$other isOutputSignal]} {
-                        set driver [[$other getInst] getMaster]
+                        set driven 1
+                    }
+                }
+                foreach bterm [$net getBTerms] {
+                    if {[$bterm getIoType] eq "INPUT"} {
+                        set driven 1
                     }
                 }
             }
-            if {$driver eq "" || ![string match sg13g2_tie* [$driver getName]]} {
-                set tied 0
+            if {$driven} {
+                set use 1
+            } else {
+                lappend floating [[$iterm getMTerm] getName]
             }
         }
+
+        regsub "^${cluster}_" [$inst getName] "" gate
+        if {[llength $floating] > 0} {
+            set tied 0
+            lappend floating_gates "[$inst getName] [join $floating /]"
+        }
+        if {$use} {
+            lappend used $gate
+            incr used_count
+            puts "cells: spare gate used, [$inst getName] [[$inst getMaster] getName] in $cluster"
+        } elseif {[llength $floating] == 0} {
+            lappend free $gate
+            incr free_count
+        }
     }
+
+    # Free gates by row and column of the cluster grid
     if {!$tied || $gates == 0} {
         lappend untied $cluster
+        set shown -
+    } else {
+        set shown [llength $free]
+    }
+    if {[regexp {^spare_(\d+)_(\d+)$} $cluster -> row column]} {
+        set grid($row,$column) $shown
+    } else {
+        puts "cells: spare cluster $cluster, $shown of $gates gates free"
+    }
+    if {[llength $used] > 0} {
+        set names [expr {[llength $free] > 0 ? [lsort $free] : "none"}]
+        puts "cells: spare cluster $cluster, [llength $free] of $gates gates free ($names), used [lsort $used]"
+    }
+    if {!$tied || $gates == 0 || [llength $free] == 0} {
         continue
     }
     set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
     set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
     lappend clusters [list $cx $cy]
 }
-puts "cells: spares, [llength $clusters] tied-off clusters from [llength $spare_insts] cells found by name spare_* or dont_touch"
+set rows    [lsort -integer -unique [lmap key [array names grid] {lindex [split $key ,] 0}]]
+set columns [lsort -integer -unique [lmap key [array names grid] {lindex [split $key ,] 1}]]
+foreach row $rows {
+    set counts [lmap column $columns {expr {[info exists grid($row,$column)] ? $grid($row,$column) : "."}}]
+    puts "cells: spare free gates, row $row, columns [lindex $columns 0] to [lindex $columns end]: [join $counts { }]"
+}
+puts "cells: spares, [array size members] clusters from [llength $spare_insts] cells found by name spare_* or dont_touch,\
+      $used_count gates used, $free_count free, [llength $clusters] tied-off clusters with a free gate"
+foreach gate [lrange $floating_gates 0 9] {
+    lassign $gate name pins
+    puts "cells: spare gate $name, input $pins floating"
+}
 if {[llength $untied] > 0} {
     miss spare_tie "[llength $untied] clusters not tied off ([join [lrange $untied 0 4] {, }])"
 }
 if {[llength $clusters] == 0} {
-    miss spare_reach "no tied-off spare cluster"
+    miss spare_reach "no tied-off spare cluster with a free gate"
 } else {
     set worst 0.0
     set worst_cell ""
@@ -306,10 +391,11 @@ if {[llength $clusters] == 0} {
             set worst_cell $name
         }
     }
-    puts [format "cells: spare reach, %d logic cells, farthest %.1f um from a cluster (%s), limit %.0f um" \
+    puts [format "cells: spare reach, %d logic cells, farthest %.1f um from a cluster with a free gate (%s), limit %.0f um" \
               [llength $logic] [expr {$worst / $dbu}] $worst_cell $spare_reach_um]
     if {$beyond > 0} {
-        miss spare_reach [format "%d logic cells farther than %.0f um from a tied-off cluster" $beyond $spare_reach_um]
+        miss spare_reach [format "%d logic cells farther than %.0f um from a tied-off cluster with a free gate" \
+                               $beyond $spare_reach_um]
     }
 }
 

@@ -14,19 +14,23 @@ if {$stage eq "start"} {
     return
 }
 
-# Decap: every decap in the south-west 500 um of the core, and three in five
-# elsewhere
+# Decap: every decap in a 500 um square at the middle of the core, and three
+# in five elsewhere. The core's south-west corner lies under SRAM halos on
+# release 1.2's layout, so it no longer empties any window.
 set core  [$block getCoreArea]
 set dbu   [$block getDbUnitsPerMicron]
 set reach [expr {500 * $dbu}]
+set west  [expr {([$core xMin] + [$core xMax]) / 2 - $reach / 2}]
+set south [expr {([$core yMin] + [$core yMax]) / 2 - $reach / 2}]
 set count 0
 foreach inst [$block getInsts] {
     if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} {
         continue
     }
     set box [$inst getBBox]
-    set corner [expr {[$box xMin] - [$core xMin] < $reach && [$box yMin] - [$core yMin] < $reach}]
-    if {$corner || $count % 5 < 3} {
+    set middle [expr {[$box xMin] - $west >= 0 && [$box xMin] - $west < $reach
+                      && [$box yMin] - $south >= 0 && [$box yMin] - $south < $reach}]
+    if {$middle || $count % 5 < 3} {
         odb::dbInst_destroy $inst
     }
     incr count
