@@ -12,7 +12,9 @@ SIGNOFF_OUT     = build/signoff
 
 include flow/flow.mk
 include flow/base.mk
+include flow/rev2.mk
 include tests/scan/scan.mk
+include tests/rev2/rev2.mk
 
 .PHONY: all ci ci-function ci-layout function bench mutants coverage early signoff signoff-scan-sim \
         signoff-run formal-mutant29 check-floorplan check-scan check-scan-bad flow-check-bad image clean
@@ -108,9 +110,9 @@ function:
 # check waits for sign-off's parasitics. Every check runs before the target
 # fails on any of them.
 SIGNOFF_CHECKS = check-cells check-tm2 check-layers check-antenna check-reset-x check-mbist \
-                 signoff-scan-sim
+                 check-mask-layers signoff-scan-sim
 
-signoff: flow-final
+signoff: flow-rev2
 	status=0; \
 	$(MAKE) -k -j4 --output-sync=target signoff-run $(SIGNOFF_CHECKS) || status=1; \
 	$(MAKE) check-clock-tree || status=1; \
@@ -125,13 +127,25 @@ signoff-run:
 # Scan shift through every chain on the final netlist, with the chain report
 # of the tree stage where it reordered the chains, else the stitch's
 signoff-scan-sim:
-	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v SCAN_WORK=build/scan/final \
-	    SCAN_REPORT=$(firstword $(wildcard $(FLOW_REPORTS)/scan_chains_cts.rpt) $(FLOW_REPORTS)/scan_chains.rpt)
+	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v SCAN_WORK=build/scan/final \
+	    SCAN_REPORT=$(firstword $(wildcard $(LAYOUT_REPORTS)/scan_chains_cts.rpt) $(LAYOUT_REPORTS)/scan_chains.rpt)
 
 clean:
 	rm -rf build/flow build/signoff
 
+# The layout of record is revision 2, made in the metal layers on release
+# 1.2's layout. Checks and hand-off read it; the bad cases of the layer
+# check and CI read the flow's own placement.
+LAYOUT_RESULTS   = $(REV2_RESULTS)
+LAYOUT_REPORTS   = $(REV2_REPORTS)
+CHECK_RESULTS   ?= $(LAYOUT_RESULTS)
+HANDOFF_RESULTS ?= $(LAYOUT_RESULTS)
+LAYERS_BAD_DB   ?= $(FLOW_RESULTS)/3_place.odb
+MASK_BASE_GDS   ?= $(BASE_RESULTS)/6_final.gds
+MASK_GDS        ?= $(LAYOUT_RESULTS)/6_final.gds
+
 include scripts/checks.mk
+include scripts/mask_layers.mk
 include flow/handoff.mk
 
 # ==============================================================================

@@ -19,8 +19,15 @@ BASE_SHA1     = flow/base.sha1
 
 .PHONY: base base-sources base-check base-check-bad
 
+# A folder that already holds release 1.2's databases and merged layout is
+# not built again.
 base: base-sources
-	$(MAKE) -C $(BASE_SRC) flow-final FLOW_CORES=$(BASE_CORES)
+	if scripts/check_base_sha1.sh $(BASE_SHA1) $(BASE_RESULTS) > /dev/null 2>&1 \
+	        && [ -f $(BASE_RESULTS)/6_final.gds ]; then \
+	    echo "base: release 1.2's layout is built in $(BASE_SRC)"; \
+	else \
+	    $(MAKE) -C $(BASE_SRC) flow-final FLOW_CORES=$(BASE_CORES); \
+	fi
 	$(MAKE) base-check
 
 # The sources are taken out only when the folder holds no tree of that commit,

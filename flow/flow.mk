@@ -80,6 +80,10 @@ $(FLOW_WORK)/views/tdc_interp.gds: views/tdc_interp.lef flow/interp_gds.py
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 SEAL_GDS    = $(FLOW_WORK)/seal/sealring.gds
 
+# A metal-only revision names its base's merged layout here, whose Activ and
+# GatPoly fill it takes as it stands
+FLOW_GDS_FRONT_END ?=
+
 .PHONY: flow-gds
 flow-gds:
 	mkdir -p $(dir $(SEAL_GDS))
@@ -89,7 +93,8 @@ flow-gds:
 	    -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	    -rd width=$$height -rd height=$$width -rd output=$(SEAL_GDS)
 	klayout -zz -r flow/finish_gds.py -rd input=$(FLOW_RESULTS)/6_1_merged.gds \
-	    -rd seal=$(SEAL_GDS) -rd output=$(FLOW_RESULTS)/6_final.gds -rd top=kivu_tdc
+	    -rd seal=$(SEAL_GDS) -rd output=$(FLOW_RESULTS)/6_final.gds -rd top=kivu_tdc \
+	    $(if $(FLOW_GDS_FRONT_END),-rd front_end=$(FLOW_GDS_FRONT_END))
 
 flow-congestion: flow-place
 	CONGESTION_DB=$(FLOW_RESULTS)/3_place.odb CONGESTION_REPORT=$(FLOW_REPORTS)/congestion_place.rpt \

@@ -6,16 +6,26 @@
 include = "signoff/kivu_tdc.limits.toml"
 design  = "design.json"
 
+# Revision 2 is made in the metal layers on release 1.2's final database,
+# which is rebuilt from release 1.2's own sources in build/base. Its
+# synthesis is the flow's, from the revision-2 RTL.
 [vars]
-results = "build/flow/results/ihp-sg13g2/kivu_tdc/base"
+results = "build/flow/results/ihp-sg13g2/kivu_tdc/rev2"
+synth   = "build/flow/results/ihp-sg13g2/kivu_tdc/base"
+base    = "build/base/src/build/flow/results/ihp-sg13g2/kivu_tdc/base"
 
 # The extra DRC rules take over an hour on a die of 2.5 x 2.6 mm
 patience = 4
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$synth/1_2_yosys.v"
 odb   = "$results/6_final.odb"
 gds   = "$results/6_final.gds"
+
+# Only connections of placed spare gates, wires and vias may change
+[frozen]
+start = "$base/6_final.odb"
+keep  = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
 # ------------------------------------------------------------------------------
 # Corners
@@ -167,6 +177,14 @@ plusargs = ["+test=derand_bound", "+test=mbist_acq"]
 top      = "review_extra_tb"
 files    = ["model/kivu_model.sv", "tb/review_extra_tb.sv"]
 plusargs = ["+test=mbist_ro_reset", "+test=queue_windows"]
+
+# Revision 2: STATUS.QUEUE_FULL (bit 7) and CHIP_ID 0x4B5402, each case failing
+# on release 1.2 (make rev2-bench-rev1)
+[[extra_bench]]
+top      = "rev2_tb"
+files    = ["model/kivu_model.sv", "tb/rev2_tb.sv"]
+plusargs = ["+test=reset_clear", "+test=full_eight", "+test=leave_one", "+test=edge_enter",
+            "+test=edge_leave", "+test=ro_reset", "+test=chip_id"]
 
 [[allow]]
 what   = "latch"
