@@ -11,7 +11,7 @@ stamp=$output.stamp
 for input in "$@"; do
     [ -f "$input" ] || { echo "stamp: no input $input"; exit 2; }
 done
-current=$(sha1sum "$@")
+current=$(sha1sum "$@" | cut -d" " -f1)
 case $action in
     check)
         [ -f "$output" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$current" ] ;;
