@@ -12,7 +12,9 @@ hazards. Rows R1 to R12 come from the review of the plan and rows S1 to S6
 from a second review of the revised plan. Row A1 records a change of the
 architecture made at first synthesis. Every fix is part of the
 Kivu-TDC Specification. Bench runs are named test=NAME, and flow runs by the
-stage that measures them.
+stage that measures them. Later reviews have sections of their own, with rows
+T1 to T14 for the plan changes (section 3), P1 to P4 for the power and area
+recovery plan (section 6) and E1 to E7 for the revision-2 plan (section 7).
 
 The failing cases, their fixes and the runs that cover them are listed below.
 
@@ -271,3 +273,72 @@ with ``make check-clock-tree`` at every corner (skew 0.402 ns, insertion 2.844 n
 the fast corner (+0.121 ns func, +0.112 ns shift); P3 with sign-off's
 antenna check (passed) and the stricter deck (``make check-antenna``: two
 gates reported, both at or under a ratio of 220).
+
+7 Review of the Revision-2 Plan
+===============================
+
+Revision 2 of the part adds ``STATUS.QUEUE_FULL`` and a new ``CHIP_ID``
+(Kivu-TDC Specification, section 14). It is made in the metal layers alone on
+the layout of release 1.2, with gates of the spare-cell clusters. One review
+pass read the plan for this change and found the seven cases listed below.
+
+==== ========================================== ========= ========================================== ======================
+ID   Case                                       Severity  Fix                                        Covered by
+==== ========================================== ========= ========================================== ======================
+E1   The own cell check counts a spare cluster  Serious   A cluster counts while its unused gates    ``make check-cells`` on
+     only if every input of every gate in it is           stay tied. The check names the gates that  the revision-2 layout
+     on a tie net of its own, so one used gate            the patch uses and reports the free gates  (reach at most 200 um,
+     puts the cluster on the untied list and              of each cluster. Reach is measured to      free gates per cluster)
+     fails spare_tie. A cluster that does not             clusters that keep a free gate, and the    and its failing case
+     count also leaves the reach figure, which            patch takes gates from several clusters so
+     then rises from 145.5 um to about 200 um             that none is emptied
+     without one interior cluster and 226 um
+     without two neighbours (grid pitch about
+     213 x 200 um)
+E2   The merged-GDS step places Activ and       Serious   The revision-2 GDS takes the Activ and     ``make check-mask-layers``
+     GatPoly fill outside every instance                  GatPoly fill of release 1.2 as they are    (layer-by-layer XOR of the
+     outline of the top cell, and routing vias            and makes only the metal fill again,       two merged GDS) and its
+     are instances there. A via that the                  behind an option that is off for the base  failing case
+     reroute adds or moves in a macro halo or             build
+     the ring gap therefore changes the Activ
+     (1/22) and GatPoly (5/22) fill, which are
+     front-end masks
+E3   Adding ``(read_addr == 5) & queue_full``   Serious   The patch is three next-state functions of Sign-off equiv against the
+     straight to the next state of                        ``read_word``, with full 7-bit decodes A5  resynthesized revision-2
+     ``read_word[7]`` sets the bit in any cycle           and A7 of ``read_addr``. The next state D7 RTL, and the revision-2
+     with the queue full, not only when                   of bit 7 becomes D7 or (respond and A5 and bench cases on the final
+     ``respond`` loads the word, so the word              queue_full), D1 becomes D1 or (respond and netlist (sign-off gatesim)
+     changes inside the next frame and equiv              A7), and D0 becomes D0 and not (respond
+     fails. ``CHIP_ID`` has no constant net to            and A7). Gates and clusters are counted
+     swap, since synthesis folds it into the              from these
+     logic of bits 0 and 1
+E4   The memory-test bench fails every run when Serious   The memory-test bench and the model take   ``make check-mbist`` on
+     ``CHIP_ID`` is not 0x4B5401, and the                 0x4B5402. The top-level bench is unchanged the final netlist, and
+     top-level bench compares ``CHIP_ID`` with                                                       sign-off lock, bench,
+     the reference model's constant, so                                                              gatesim and mutants
+     ``make check-mbist`` and the bench, gate
+     simulation and mutants would fail on
+     revision 2
+E5   The plan sampled QUEUE_FULL in the cycle   Moderate  Every STATUS bit is defined at the cycle   The revision-2 bench cases
+     in which the read is applied. The RTL                that loads the read word, in the           with a trigger entering
+     loads the read word one cycle later, in              shared-resource table of Kivu-TDC Ports,   and one leaving at the
+     the respond cycle, so a trigger entering             Registers and Formats (section 10)         read
+     or leaving in the apply cycle reads the
+     other way
+E6   The eighth valid flip-flop of the queue    Moderate  The sink count of every tapped net is      Sign-off's electrical
+     selects the next state of two 90-bit                 reported. Where it is 8, one existing sink check, and the list of
+     entries, so its net is a repair tree whose           moves with the new one behind a spare      tapped nets in the release
+     nets carry 8 sinks, the kit's fanout                 buf_4                                      1.3 run record
+     limit. ``respond`` and ``read_addr`` are
+     trees of the same kind. A tap on an 8-sink
+     net fails sign-off's electrical check
+E7   The flow's ECO stage is not metal-only.    Moderate  The change stage repairs antennas with     Sign-off's [frozen] check
+     Its antenna repair places diodes, it                 jumpers only, removes and moves nothing,   with no cell added,
+     removes decap to make room for them, and             clears dont_touch only on the spares that  removed, resized or moved,
+     it runs detailed and filler placement. On            it uses, and sets the routing layers of    and sign-off's antenna
+     the final database the spares and their              the base build                             check and the stricter
+     tie nets are dont_touch and no routing                                                          deck
+     layers are set                                                                                  (``make check-antenna``)
+==== ========================================== ========= ========================================== ======================
+
+The release 1.3 run record gives the results of the runs in the last column.

@@ -4,8 +4,10 @@ Kivu-TDC Releases
 
 A release is one commit whose ``make signoff``, from a clean checkout with
 its own build folder, builds the layout that the release names. The
-commands below ran on that layout. The README carries the release table; this
-record keeps what each release left open and how it was reached.
+commands below ran on that layout. The README carries the release table and
+the figures of the layout of record. This record keeps what each release
+left open and how it was reached, with the figures of release 1.1 and the
+power and area recovery of release 1.2.
 
 1 Release 1.1
 =============
@@ -58,6 +60,40 @@ changes (test=mbist_acq) had found hits written 3,800 cycles after their
 trailing edges against the bound of 151 when ``ACQ_EN`` was set during a
 test.
 
+Release 1.1's figures against the specification's targets are given below,
+from run 19's layout.
+
+============================================ ======================== ==============================================
+Target                                       Limit                    Release 1.1 (run 19)
+============================================ ======================== ==============================================
+Setup, ``core_clk`` 8.5 ns, slow corner      slack >= 0               +0.280 ns
+Hold, func, slow and fast                    slack >= 0               +0.237 ns slow, +0.109 ns fast
+Hold, shift, slow and fast                   slack >= 0               +0.237 ns slow, +0.109 ns fast
+Slew, capacitance, fanout                    kit and macro limits     none over
+Clock slew, port skew                        150 ps, per clock        met
+Core clock skew over every sink              0.6 ns                   0.521 ns slow, 0.341 typical, 0.248 fast
+Core clock insertion from the pad            3.5 ns                   2.906 ns slow
+SRAM read clock pins to their read           0.15 ns                  0.085 ns hit buffer, 0.273 ns rf_bank0
+registers
+Merge throughput per channel                 4,900 khits/s            4,901 khits/s
+Trailing edge to buffer write, no            9 cycles                 at most 9 in every bench run
+contention
+Die area (outline fixed at RTL freeze)       6,310,400 um2            2,465 x 2,560 um
+Starting utilization                         52%                      52.52%
+Decap share of row area, spread              8%, every 200 um window  12.26%, 0 of 4,200 windows without
+Spare-cell distance                          200 um                   145.2 um
+TopMetal2 wide-line spacing (TM2.bR)         5 um                     5.00 um
+Static IR drop per rail at peak              1.6%                     0.40% VDD, 0.40% VSS
+Antennas, router's checker and stricter      none over                none over
+deck (ratio 220)
+LVS, DRC on the merged, filled GDS           clean                    clean
+Signals on Metal1 to Metal5                  no net above             none above Metal5 (sign-off counts the 56
+                                                                      bond pads, ``tool:`` row)
+Scan chains, memory test, reset on the       pass                     3 x 1,890 flops shift through, faults
+final netlist                                                         reported, no unknown output
+Mutants, coverage                            26 of 30, 14 of 20; 90%  29 of 30, 20 of 20; 100% lines, 99.7% branches
+============================================ ======================== ==============================================
+
 2 Release 1.2
 =============
 
@@ -99,3 +135,47 @@ signoff`` of commit 90feef6 with it gave ``SIGNOFF OPEN``, 28 passed, open:
 routing (``tool:`` row), with every own check passing (run 22 record,
 section 5), with setup at +0.318 ns, under the +0.40 ns target, because the
 ECO then read the slow corner at the nominal capacitance.
+
+2.1 Power and area recovery
+---------------------------
+
+Release 1.2 orders the scan chains by the clock tree, shares tie cells on the
+SRAMs' constant inputs and places the readout-FIFO read ports under the
+leaves of their read registers, so the 0.15 ns budget is met at every read
+port. Its ECO stage reads each corner's parasitics as sign-off does. At the
+nominal capacitance it had read the search loop 0.27 ns above sign-off, and
+it now repairs the loop to +0.452 ns (run 22 record, sections 1 to 3). Fewer
+hold buffers and tie cells took total power down by 0.17 mW. The pads,
+driving their 10 pF board loads, take 16.7 mW, which these changes leave as
+it was.
+
+The power and area recovery targets of release 1.2 are given below. The
+release 1.2 figures all come from run 22's layout. They are sign-off's
+figures, except the hold buffers and the split of the clock tree cells,
+which ``scripts/cell_breakdown.tcl`` counts.
+
+=================================== =================== ===================== ================== =====================
+Figure                              Release 1.1         Release 1.2           Target             State
+                                    (run 19)            (run 22)
+=================================== =================== ===================== ================== =====================
+Clock power, sustained workload     24.6 mW             24.5 mW               16 mW              missed, 3 attempts
+                                                                                                 (run 21 record,
+                                                                                                 section 3)
+Total power, sustained workload     59.8 mW             59.7 mW               52 mW              missed with the
+                                                                                                 clock power
+Hold buffers, both modes            2,143               658                   800                met
+Clock tree cells (tree, balance,    2,578               2,563 (1,714 tree,    1,200, no          missed, 3 attempts;
+dummy loads)                                            209 balance, 640      unexplained dummy  1,178 with the sized
+                                                        dummy loads)          load               tree, whose skew
+                                                                                                 failed
+Placed cells                        37,974              35,430                35,500             met
+Setup slack at slow                 +0.280 ns           +0.452 ns             +0.40 ns           met
+Core clock skew at slow             0.521 ns            0.402 ns              0.52 ns            met
+Core clock insertion from the pad   2.906 ns            2.844 ns              3.0 ns             met
+at slow
+SRAM read clock pins                0.085 ns hit        0.125 ns (rf_bank1)   0.15 ns at every   met
+                                    buffer; 0.273 ns                          read port
+                                    FIFO
+Hold slack at fast, each mode       +0.109 ns           +0.121 ns func,       +0.10 ns           met
+                                                        +0.112 ns shift
+=================================== =================== ===================== ================== =====================
