@@ -5,11 +5,11 @@ kivu_tdc,core_area_um2,3.06039e+06
 kivu_tdc,die_area_um2,6.3104e+06
 kivu_tdc,excepted_endpoints,339
 kivu_tdc,exceptions,14
-kivu_tdc,hold_slack_ns,0.112474
+kivu_tdc,hold_slack_ns,0.112862
 kivu_tdc,max_delays_ns,181.5
 kivu_tdc,period_ns,8.5
-kivu_tdc,power_mw,59.6554
-kivu_tdc,setup_slack_ns,0.451744
-kivu_tdc,synth_cells,27244
+kivu_tdc,power_mw,59.6606
+kivu_tdc,setup_slack_ns,0.451786
+kivu_tdc,synth_cells,27220
 kivu_tdc,timed_endpoints,40679
-kivu_tdc,wire_length_um,2.11757e+06
+kivu_tdc,wire_length_um,2.12166e+06
