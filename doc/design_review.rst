@@ -341,4 +341,19 @@ E7   The flow's ECO stage is not metal-only.    Moderate  The change stage repai
      layers are set                                                                                  (``make check-antenna``)
 ==== ========================================== ========= ========================================== ======================
 
-The release 1.3 run record gives the results of the runs in the last column.
+Release 1.3 (run 23, ``make signoff`` of commit 9f79f0c) covers all seven on
+the released layout. E1: ``make check-cells`` passed with 11 gates used, every
+cluster keeping four or more free gates and a reach of 145.5 um, and its
+failing case failed on all five targets. E2: ``make check-mask-layers``
+found 13 metal, via and metal-fill layers changed and no other, and its
+failing case (a cell moved) failed and named the cell. E3 and E4: sign-off's
+``equiv``, ``gatesim`` (the seven revision-2 cases on the final netlist
+among its runs), ``bench``, ``mutants`` and ``lock`` passed, and ``make
+check-mbist`` read 0x4B5402 and reported both faults. E5: the bench cases
+edge_enter and edge_leave pass on the revision-2 RTL and fail on release
+1.2's. E6: no tapped net had eight sinks before the patch, two reached eight
+after it, and sign-off's electrical check passed (run 23 record, section
+2). E7: sign-off's ``frozen`` check passed with no cell added, removed,
+resized or moved, sign-off's antenna check passed and the stricter deck
+reported two gates at or under a ratio of 220, so no jumper or diode was
+needed.

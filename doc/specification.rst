@@ -1041,3 +1041,15 @@ Revision Releases    CHIP_ID    Change
 
 Revision 2 changes no port, pad, format or timing budget, and no register
 other than ``STATUS`` and ``CHIP_ID``.
+
+Revision 2 is made on the layout of release 1.2 in the metal layers alone.
+Metal1 to Metal5, Via1 to Via4 and the metal fill change, and every
+base-layer mask, Activ and GatPoly fill included, stays as it is (run 23).
+Eleven gates of three spare clusters make the change: three mux2 cells
+select the next state of ``read_word`` bits 7, 1 and 0, and eight nand2 and
+nor2 cells decode a read of address 5 or 7. No cell is added, removed,
+resized or moved. The clusters used keep four or five free gates, and the
+other 69 keep all eight. A cluster holds no flip-flop and no tie-high cell,
+so a later metal-only change can add combinational logic, repeaters and
+selections between existing signals, but no register. The Kivu-TDC
+Integration Guide, section 11, lists the gates and layers.

@@ -59,4 +59,9 @@ Run  Record                     Stage         WNS, ns  TNS    Hold, ns Overflow 
                                 signoff,
                                 sign-off
                                 (release 1.2)
+23   23_release_1_3.rst         metal-only    +0.452   0      +0.113   0        0     35,430 1,753,612
+                                change; make                   (shift)
+                                signoff,
+                                sign-off
+                                (release 1.3)
 ==== ========================== ============= ======== ====== ======== ======== ===== ====== ===========
