@@ -143,6 +143,7 @@ HANDOFF_RESULTS ?= $(LAYOUT_RESULTS)
 LAYERS_BAD_DB   ?= $(FLOW_RESULTS)/3_place.odb
 MASK_BASE_GDS   ?= $(BASE_RESULTS)/6_final.gds
 MASK_GDS        ?= $(LAYOUT_RESULTS)/6_final.gds
+FINAL_IMAGE_GDS ?= $(LAYOUT_RESULTS)/6_final.gds
 
 include scripts/checks.mk
 include scripts/mask_layers.mk

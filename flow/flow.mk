@@ -124,8 +124,10 @@ flow-image: flow-place
 
 # The picture in the README: the merged layout with seal ring and fill, with
 # the fill and lower metals hidden (flow/final_image.py)
+FINAL_IMAGE_GDS ?= $(FLOW_RESULTS)/6_final.gds
+
 flow-final-image:
-	$(PYTHON_EXE) flow/final_image.py $(FLOW_RESULTS)/6_final.gds doc/kivu_tdc_layout.png \
+	$(PYTHON_EXE) flow/final_image.py $(FINAL_IMAGE_GDS) doc/kivu_tdc_layout.png \
 	    $(KIT_KLAYOUT)/tech/sg13g2.lyp
 
 flow-clean:
