@@ -7,13 +7,13 @@ its own build folder, builds the layout that the release names. The
 commands below ran on that layout. The README carries the release table and
 the figures of the layout of record. This record keeps what each release
 left open and how it was reached, with the figures of release 1.1 and the
-power and area recovery of release 1.2.
+power and area recovery of release 1.2. Release 1.3 is the layout of
+record.
 
 1 Release 1.1
 =============
 
-Release 1.1 is the layout of run 19 at commit 14e7d20 (record
-``19_decap_spread.rst``), with the records of its runs and the hand-off's
+Release 1.1 is the layout of run 19 at commit 14e7d20 (run 19 record), with the records of its runs and the hand-off's
 scan chain view in the commits after it.
 
 ================================== ==================================================
@@ -97,9 +97,9 @@ Mutants, coverage                            26 of 30, 14 of 20; 90%  29 of 30, 
 2 Release 1.2
 =============
 
-Release 1.2 is the layout of run 22 at commit 0b54bb0 (record
-``22_release_1_2.rst``), built by ``make signoff FLOW_CORES=6`` in a clean
-clone with its own build folder. It is the layout of record.
+Release 1.2 is the layout of run 22 at commit 0b54bb0 (run 22 record),
+built by ``make signoff FLOW_CORES=6`` in a clean clone with its own build
+folder. It is revision 1 of the part and the base of release 1.3.
 
 ================================== ==================================================
 Command                            Verdict
@@ -126,7 +126,7 @@ Items left open with release 1.2:
   power (59.7 mW against 52 mW), which follows the clock.
 
 Earlier attempts at 1.2: run 21 (``make signoff FLOW_CORES=8`` in a clean
-clone of commit 360638a, record ``21_clock_tree.rst``) reached the merged
+clone of commit 360638a, run 21 record) reached the merged
 GDS, and sign-off failed on the equivalence of four SRAM read clock pins and
 on the workload run on the final netlist: the tree stage had moved the hit
 buffer's read clocks onto the gated leaves of their read registers. Commit
@@ -179,3 +179,43 @@ SRAM read clock pins                0.085 ns hit        0.125 ns (rf_bank1)   0.
 Hold slack at fast, each mode       +0.109 ns           +0.121 ns func,       +0.10 ns           met
                                                         +0.112 ns shift
 =================================== =================== ===================== ================== =====================
+
+3 Release 1.3
+=============
+
+Release 1.3 is revision 2 of the part, the layout of run 23 at commit
+9f79f0c (run 23 record). It is the layout of record. ``make signoff
+FLOW_CORES=6 SIGNOFF_CORES=8`` in a clean clone with its own build folder
+rebuilt release 1.2's layout from commit 0b54bb0 (``make base``, its four
+databases equal to run 22's), made the change in the metal layers
+(``make flow-rev2``) and signed it off.
+
+================================== ==================================================
+Command                            Verdict
+================================== ==================================================
+``make signoff`` (clean clone,     Base, change and merged GDS built; sign-off
+commit 9f79f0c)                    ``SIGNOFF OPEN``, 29 passed, open: routing
+                                   (``tool:`` row); ``frozen`` passed with no cell
+                                   added, removed, resized or moved; every own
+                                   check passed, the mask-layer check with 13
+                                   metal, via and metal-fill layers changed
+``make handoff``,                  Every view built and read back, 14 checks in
+                                   171 s; 9 checks fail on their 10 bad cases;
+                                   LEF pins and pad list equal release 1.2's
+``make handoff-bad``
+``signoff run --release``          ``SIGNOFF FAIL``, 30 passed, failed: routing
+                                   (``tool:`` row) alone, run in the same clone
+                                   after the recording run, with its recorded
+                                   figures in ``runs/signoff.csv``
+================================== ==================================================
+
+Items left open with release 1.3:
+
+- Sign-off's top-layer check, as with release 1.2; ``signoff`` 1.6d gave
+  the same count on run 23.
+- Clock power, clock-tree cells and total power, as with release 1.2. The
+  change leaves them as they were (24.49 mW clock, 59.66 mW total).
+- The change stage's routing rewrote 293 nets where the patch touched 29.
+  270 of them are rewritten by the same router on release 1.2's database
+  with no edit, so the patch itself moved two nets beside those that it
+  touched (run 23 record, section 3).
