@@ -132,18 +132,21 @@ derives L for the chosen derandomizer depth).
 ``trig`` is sampled on every ``ro_clk`` rising edge. Each edge at which it is high is
 one trigger, so a pulse three cycles long makes three triggers. A trigger is
 accepted while ``CTRL.TRIG_EN`` is set and the readout path is out of reset (see
-section 7). Every accepted trigger takes the next 12-bit event number, starting at
-0 after reset.
+section 7). A write of ``CTRL.TRIG_EN`` applies to triggers sampled 150 ns or more
+after the rising edge of ``spi_cs_n`` that ends the frame. Triggers sampled before
+that rise take the old value. Every accepted trigger takes the next 12-bit event
+number, starting at 0 after reset.
 
 The trigger is stamped with the coarse count T of the core cycle in which it enters
 the core domain, two to four core cycles after it is sampled. T is reported in the
 event header. The window offset and width in force at that moment are stored with
 the trigger and apply to it, whatever is written to them later.
 
-Up to eight triggers wait in the trigger queue. A trigger that finds the queue full,
-or that arrives while a memory test is pending or running, is dropped. Its event
-number is still used, and the next trigger that enters the queue has HDR_LOST set
-in its header. ``STATUS.QUEUE_FULL`` is 1 while the queue holds eight triggers, so
+The trigger queue holds eight triggers, the one being searched included, because a
+trigger leaves it when its trailer is formed. A trigger that finds the queue full, or
+that arrives while a memory test is pending or running, is dropped. Its event number
+is still used, and the next trigger that enters the queue has HDR_LOST set in its
+header. ``STATUS.QUEUE_FULL`` is 1 while the queue holds eight triggers, so
 that the next trigger would be dropped, and 0 after either reset.
 
 5.2 Window
@@ -270,7 +273,9 @@ low. A frame that starts after ``core_rst_n`` has risen is applied.
 The interface is SPI mode 0. The chip samples ``spi_mosi`` on rising edges of
 ``spi_sck`` and changes ``spi_miso`` after them. A frame is 32 bits, most significant
 bit first, between the fall and the rise of ``spi_cs_n``. Frames of any other length
-are discarded. ``spi_cs_n`` must stay high for at least 200 ns between frames.
+are discarded. ``spi_cs_n`` must stay high for at least 200 ns between frames. A
+frame is applied in the second or third core cycle after the rising edge of
+``spi_cs_n`` that ends it.
 
 The fields of a frame are given in the table below.
 
@@ -278,8 +283,9 @@ The fields of a frame are given in the table below.
 Bits    MOSI        MISO
 ======= =========== ==============================================================
 31      1 = write   0
-30:24   Address     Address of the previous completed frame
-23:0    Write data  Register at that address, read after the previous frame's write
+30:24   Address     Address of the previous 32-bit frame
+23:0    Write data  Register at that address, read after the previous 32-bit frame's
+                    write
 ======= =========== ==============================================================
 
 A read frame has bit 31 low and its data bits are ignored. Its result therefore
@@ -316,8 +322,9 @@ The map is that of revision 2 of the part. Revision 1 (releases 1.1 and 1.2)
 reads 0x4B5401 from ``CHIP_ID`` and 0 from ``STATUS`` bit 7, and software tells
 the two revisions apart by ``CHIP_ID``.
 
-Changing ``CHAN_EN`` or ``CTRL.ACQ_EN`` takes effect for edges two cycles after the
-write is applied. A pairing in progress completes normally.
+Changing ``CHAN_EN`` or ``CTRL.ACQ_EN`` takes effect for edges from the cycle in which
+the write is applied. A lead pending when its channel stops recording gives a hit
+with WIDTH_SAT, because its trailing edge is not recorded.
 
 9 Memory Test
 =============

@@ -17,8 +17,8 @@ through a readout FIFO to a 16-bit valid/ready port on the 40 MHz readout
 clock. Configuration is over SPI.
 
 The chip is one flat level, ``kivu_tdc``, which holds the pad ring, the
-interpolator (``u_interp``) and the core (``u_core``). It has about 38,000
-placed cells, six SRAM macros and the interpolator block. The behaviour at the
+interpolator (``u_interp``) and the core (``u_core``). It has 35,430 placed
+cells, six SRAM macros and the interpolator block. The behaviour at the
 ports and registers is defined in Kivu-TDC Ports, Registers and Formats. This
 document derives the sizes, margins and budgets behind it.
 
@@ -168,8 +168,8 @@ entries of the channel ahead of the trailing edge, and each of them can become
 a hit of its own. This happens with a run of leading edges, which gives
 UNPAIRED hits of one edge each. An UNPAIRED hit follows a pulse shorter than
 one core cycle, whose trailing edge the interpolator does not report, or a
-trailing edge dropped by a full derandomizer, which also sets EDGE_LOST on the
-channel's next hit.
+trailing edge dropped by a full derandomizer, which also sets EDGE_LOST on
+that UNPAIRED hit.
 
 The count rests on two points of the structure. ``chan_pair`` holds a
 pending lead in its own state, with no hit register of its own, so the lead
@@ -484,19 +484,20 @@ section 7.2, and the outcome of requests that meet on one register in section
 
 ``spi_slave`` shifts the frame on ``spi_sck`` and, on the 32nd rising edge,
 copies it into a hold register and flips a toggle. The toggle crosses into the
-core domain through ``sync_2ff``, and ``cfg_regs`` applies the frame and loads
-the read word. When core reset ends, ``cfg_regs`` loads its reference from the
-synchronized toggle without raising a request, so a frame completed during
-reset is never applied late.
+core domain through ``sync_2ff``. ``cfg_regs`` applies the frame once the
+synchronized ``spi_cs_n`` is high, so that a 33rd edge cancels it, and loads
+the read word in the next cycle. When core reset ends, ``cfg_regs`` loads its
+reference from the synchronized toggle without raising a request, so a frame
+completed during reset is never applied late.
 
 ``spi_miso`` is driven from the read word, a core-domain register, through a
 bit selector in the SPI domain. The read word changes at most five core cycles
-(42.5 ns) after the 32nd rising edge of a frame: up to three cycles in the
-synchronizer, one to apply the frame and one to load the read word. The
-200 ns gap between frames covers this and the 45 ns input delay of the SPI
-pins, so the read word is stable whenever ``spi_sck`` runs and the crossing
-needs no synchronizer. The hold register changes only at the end of a frame,
-at least 3.4 us after the previous one.
+(42.5 ns) after the rising edge of ``spi_cs_n`` that ends the frame: up to
+three cycles in the synchronizer, one to apply the frame and one to load the
+read word. The 200 ns between frames covers this and the 45 ns input delay of
+the SPI pins, so the read word is stable while a frame of this chip is shifted
+and the crossing needs no synchronizer. The hold register changes only at the
+end of a frame, at least 3.4 us after the previous one.
 
 Revision 2 of the part (section 14) reads 0x4B5402 from ``CHIP_ID`` and adds
 ``STATUS.QUEUE_FULL`` as bit 7. Like every ``STATUS`` bit, it is sampled in the
@@ -658,9 +659,11 @@ about 1.6 mm2. Decap of at least 8% of the row area is then about 0.13 mm2,
 and cells and decap together were expected to fill about 45% of the rows,
 which leaves room for hold padding, clock buffers and spare cells.
 
-The layout of record is release 1.2 (run 22), built by ``make signoff``
-from a clean checkout. Its figures are given in the table below. Figures marked (est.) rest on the SRAM
-abstract or on a model of the typical corner alone, and are estimates.
+The layout of record is release 1.3 (run 23), built by ``make signoff`` from a
+clean checkout. It keeps every cell of release 1.2 (run 22), so the run 22
+figures stand. The figures are given in the table below. Figures marked (est.)
+rest on the SRAM abstract or on a model of the typical corner alone, and are
+estimates.
 
 ============================ ================================================= ======
 Item                         Value                                             Run
@@ -737,7 +740,7 @@ leave room, so the read buses and the merge tree route around them.
 ---------------
 
 The plan estimated about 31,000 placed cells. The layout of record, release
-1.2 (run 22), has 35,430 placed cells, with ``DERAND_DEPTH`` at 6, the top of
+1.3 (run 23), has 35,430 placed cells, with ``DERAND_DEPTH`` at 6, the top of
 its range (section 3.3). This is the count of the flow's final report and of
 the sign-off placement figures: every standard cell, with the antenna diodes,
 spares and ties, but without decap, fill, the pad ring and the macros. Its
