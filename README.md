@@ -73,6 +73,10 @@ Open:
   the clock nets' non-default spacing, so the patch itself moved two nets
   beside the ones it touched (run 23 record, section 3). Holding every
   other net's wires was not built.
+- The reference model times a register write from the 32nd `spi_sck`
+  edge, not from the `spi_cs_n` rise at which the chip applies it, so its
+  trigger guards can end up to about 15 ns early. No bench trigger falls in
+  that gap (Kivu-TDC Integration Guide, section 9.1); the model is unchanged.
 
 ## Targets
 
