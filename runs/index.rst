@@ -64,4 +64,8 @@ Run  Record                     Stage         WNS, ns  TNS    Hold, ns Overflow 
                                 signoff,
                                 sign-off
                                 (release 1.3)
+24   24_rebuild_1_3.rst         rebuild of    --       --     --       --       0     35,430 --
+                                release 1.3,
+                                routing
+                                group
 ==== ========================== ============= ======== ====== ======== ======== ===== ====== ===========

@@ -26,7 +26,10 @@ rebuilds from release 1.2's own commit and holds to its SHA-1 figures. No
 cell was added, removed, resized or moved, and only metal, via
 and metal-fill layers differ from release 1.2. The layout figures in this
 README come from run 23; later commits change documents, the recorded
-figures and the picture's make target only.
+figures and the picture's make target only. Run 24 rebuilt the layout from
+the committed files of c6da2ee into an empty build folder, with its
+placement, clock-tree, routing and patch databases equal to run 23's by
+SHA-1, and tried the `tool:` row again.
 
 The design is **not signed off**. Sign-off's verdict on release 1.3 is
 **`SIGNOFF OPEN`**, 29 checks passed (`frozen` and `equiv` among them), with
