@@ -64,7 +64,7 @@ Run  Record                     Stage         WNS, ns  TNS    Hold, ns Overflow 
                                 signoff,
                                 sign-off
                                 (release 1.3)
-24   24_rebuild_1_3.rst         rebuild of    --       --     --       --       0     35,430 --
+24   24_rebuild_1_3.rst         rebuild of    --       --     --       --       --    35,430 --
                                 release 1.3,
                                 routing
                                 group
